@@ -1,0 +1,345 @@
+Spindletree-CFR design plan
+===========================
+
+Spindletree-CFR is the crest-factor reduction and DAC saturation guard of a
+four-antenna RF-sampling transmit DAC. It sits between the JESD204C link
+receiver (north) and the 2x interpolators (south). Each of its four channels
+receives two complex 16-bit samples per core cycle (2.4576 GSPS at a
+1.2288 GHz core clock) on its own recovered link clock. The block deskews the
+four links into the core clock, lowers the crest factor in two peak-cancellation
+stages, predicts the peaks that the interpolators will make between samples,
+and clips what is left so that the DAC never saturates. It is built in ASAP7
+with OpenROAD-flow-scripts and our own Tcl hooks.
+
+The ports and registers are specified in ``interface.rst``. This document
+covers the data path, its arithmetic and timing, and the physical plan.
+
+Levels, clocks and modes
+------------------------
+
+There are two levels. The channel partition ``cfr_channel`` is hardened once
+and placed four times (``u_ch0`` to ``u_ch3``). The top ``cfr_top`` holds the
+four partitions, the register bridge, SYSREF alignment, clip counters, the
+pulse SRAMs and the registers between them.
+
+========== ==================== ============== ============ ============
+Clock      Top port             Partition port Period, func Period, shift
+========== ==================== ============== ============ ============
+coreclk    ``coreclk``          ``coreclk``    813.8 ps     10 ns
+rxclk0-3   ``rxclk0``-``rxclk3`` ``rxclk``     813.8 ps     10 ns
+regclk     ``regclk``           none           10 ns        10 ns
+========== ==================== ============== ============ ============
+
+The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``scan_mode``
+are 1 and every clock runs at 100 MHz. The link clocks share the core clock's
+reference but drift in phase, so all six clocks are asynchronous to each other.
+
+Resets are synchronous and active low, one per domain (``core_rst_n``,
+``reg_rst_n``, ``rx0_rst_n`` to ``rx3_rst_n``). Each passes a two-flop
+synchronizer (``cfr_reset_sync``) on its own clock. The top synchronizes
+``core_rst_n`` once and sends it to the partitions through a register stage.
+Each partition synchronizes its own ``rx_rst_n``.
+
+Sample format
+-------------
+
+A 64-bit word is one core cycle of one channel. Lane 0 carries the even sample
+and lane 1 the odd one.
+
+=========== ==========================
+Bits        Field
+=========== ==========================
+15:0        lane 0 I (signed)
+31:16       lane 0 Q (signed)
+47:32       lane 1 I (signed)
+63:48       lane 1 Q (signed)
+=========== ==========================
+
+In what follows, pair ``n`` is the word of core cycle ``n`` and sample ``k``
+counts in time order, so sample ``2n`` is lane 0 and ``2n+1`` lane 1 of pair
+``n``. Before the first pair of a stream every sample is taken as zero.
+
+Channel data path
+-----------------
+
+=================== =========== ================================================
+Unit                Clock       Job
+=================== =========== ================================================
+cfr_link_capture    rxclk       registers ``rx_data``, ``rx_valid``, ``rx_somb``
+cfr_elastic_buffer  rxclk, core 16 entries of 64 bits in flops, 5-bit Gray
+                                pointers, alignment handshake
+cfr_stage (two)     coreclk     one peak-cancellation stage
+cfr_isp_predict     coreclk     magnitude bounds, mid-sample windows, gain
+cfr_final_clip      coreclk     one gain multiply, ``tx_sat``, clip count
+=================== =========== ================================================
+
+A stage contains ``cfr_peak_detect``, ``cfr_peak_scale``, ``cfr_gen_alloc``,
+its generators ``cfr_generator``, ``cfr_overlap_add`` and ``cfr_delay_line``.
+
+Arithmetic
+----------
+
+The reference model in ``model/`` is the bit-exact definition of what follows.
+Division and shifts of signed values round toward minus infinity unless stated.
+``sat16`` clamps to -32768..32767.
+
+Peak detection
+~~~~~~~~~~~~~~
+
+The squared magnitude ``m[k] = I*I + Q*Q`` is a 32-bit unsigned value. With the
+stage's threshold ``T`` (15 bits), sample ``k`` is a peak when::
+
+  m[k] > T*T   and   m[k] > m[k-1]   and   m[k] >= m[k+1]
+
+Two adjacent samples can't both be peaks, so a pair holds at most one peak and
+a stage allocates at most one generator per cycle.
+
+Scale to threshold
+~~~~~~~~~~~~~~~~~~
+
+The scale ``c = x (1 - T/|x|)`` is computed for both lanes every cycle, and the
+peak flag selects the lane. ``T/|x|`` comes from a normalised reciprocal square
+root table:
+
+1. One's-complement magnitudes ``aI = I<0 ? ~I : I`` and ``aQ`` likewise
+   (15 bits). ``v = aI | aQ``, ``L`` its bit length (0 to 15), and the
+   normalising shift ``s = min(15 - L, 14)``.
+2. ``mn = m << 2s`` fits in 32 bits and lies in [2^28, 2^31] whenever ``v`` is
+   not zero. The table index is ``idx = mn >> 23`` (9 bits).
+3. ``R = RSQ[idx]`` with ``RSQ[i] = min(65535, isqrt(floor(2^38 / (2i+1))))``,
+   so ``R`` is about ``2^30 / sqrt(mn)``.
+4. ``P = T * R`` (31 bits) and ``ratio = (P << s) >> 14``, about
+   ``2^16 T/|x|``.
+5. ``g = 65535 - ratio`` if ``ratio < 65535``, else 0.
+6. ``cI = (I * g) >> 16`` and ``cQ = (Q * g) >> 16``.
+
+For ``x = 20000`` and ``T = 16000``, ``idx = 47``, ``R = 53791``,
+``ratio = 52530`` (exact: 52429), ``g = 13005`` and ``cI = 3968``, which leaves
+16032 after cancellation.
+
+Generators and pulse words
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A pulse memory word holds two 10-bit signed taps: tap ``2j`` in bits 9:0,
+tap ``2j+1`` in bits 19:10, and bit 20 is even parity over bits 19:0 (the XOR
+of all 21 bits is 0). Shape ``q`` (0 to 3) is words ``16q`` to ``16q+15``, so
+64 words hold four shapes of 32 taps. A word with a parity error gives two zero
+taps and sets the stage's sticky parity error.
+
+A peak at sample ``p`` with scale ``c`` and shape ``h`` adds, to sample
+``p - 16 + t`` for ``t = 0..31``::
+
+  d = ((h[t] * cI) >> 9, (h[t] * cQ) >> 9)
+
+So the pulse's tap 16 lines up with the peak, and a shape whose tap 16 is 511
+cancels almost all of ``c``. A peak on lane 1 shifts the pulse by one sample,
+so the generator keeps the previous word's odd tap and runs one cycle longer.
+
+Allocation
+~~~~~~~~~~
+
+``NGEN`` generators per channel (2 to 4, default 2) are split
+``ceil(NGEN/2)`` to stage 1 and the rest to stage 2. Generator ``i`` of channel
+``k`` owns SRAM ``k*NGEN + i``. A peak takes the lowest-numbered free
+generator, which latches the lane, scale and shape and stays busy for 17 cycles.
+A peak that finds no free generator is dropped and counted; the next stage and
+the final clip catch what it leaves. A peak is not allocated, nor counted,
+while the stage is disabled or refilling (see Stage enable).
+
+Overlap-add
+~~~~~~~~~~~
+
+Each stage's output is ``y[k] = sat16(x[k] - sum of d[k])`` over its
+generators, per component.
+
+Inter-sample prediction and final clip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interpolators' half-band filter is taken as ``(-1, 9, 9, -1)/16``, so the
+mid-sample between samples ``k`` and ``k+1`` is
+``(9(s[k] + s[k+1]) - s[k-1] - s[k+2]) / 16``. We bound every mid-sample by
+magnitudes alone, so that no sign or phase can make the interpolated output
+exceed the clip limit ``L``.
+
+1. An upper bound of ``|s|``, from the one's-complement magnitudes ``hi`` and
+   ``lo`` (the larger and smaller of ``aI`` and ``aQ``)::
+
+     e = (max(128 hi + 16 lo, 121 hi + 45 lo, 106 hi + 76 lo) >> 7) + 4
+
+   The three lines are chords of ``sqrt(1 + t*t)`` on [0, 1/4], [1/4, 1/2]
+   and [1/2, 1], with coefficients rounded up. ``e`` overstates ``|s|`` by at
+   most about 1.5%.
+2. The window sum of the mid-sample between ``k`` and ``k+1``::
+
+     U[k] = 9 (e[k] + e[k+1]) + e[k-1] + e[k+2]
+
+3. Each sample takes the largest window it belongs to, against its own
+   magnitude::
+
+     M[k] = max(16 e[k], U[k-2], U[k-1], U[k], U[k+1])
+
+4. The sample is clipped when ``M[k] > 16 L``. Its gain comes from a reciprocal
+   table: ``z`` shifts ``M`` (21 bits) left until bit 20 is set,
+   ``Mn = M << z``, ``idx = (Mn >> 12) & 255``, and
+   ``RC[i] = floor(2^24 / (257 + i))``. Then ``G = ((L * RC[idx]) << z) >> 16``
+   is a 16-bit gain in units of 2^-16, never more than ``16 L / M``.
+5. A clipped component is ``(s * G + (s < 0 ? 65535 : 0)) >> 16``, which rounds
+   toward zero. An unclipped sample passes unchanged.
+
+Every sample in a window has a gain of at most ``16 L / U``, so every
+interpolated mid-sample, and every sample, stays within ``L``. For the samples
+0, 0, -1, 1, 1, -1, 0, 0 (in units of ``L``), the middle window sums to 20, so
+the four samples in it get a gain of 0.8 and the interpolated peak is exactly
+``L``. The price of a phase-blind bound is that a long run of samples all near
+``L`` is pulled down by up to 20%, so ``L`` is set with the usual headroom above
+the stages' thresholds.
+
+``tx_sat`` is set with a valid output word in which either sample was clipped,
+and the clip counter adds the number of clipped samples (0 to 2).
+
+Stage timing and latency
+------------------------
+
+At SS, 0.63 V and 100 C, with 5% derates and 25 ps of setup uncertainty, about
+650 ps of the 813.8 ps cycle is left for logic and wire, roughly 20 to 25 gate
+levels. A 16x16 multiply takes two stages, a pipeline stage holds at most one
+carry-propagate add of up to 20 bits, one 16:1 mux, or a small shift and table
+look-up, and every partition port is registered inside the partition.
+
+Cycles count from the stage's input register (c0) for the pair that holds the
+peak.
+
+================================================================ ========
+Step                                                             Ready at
+================================================================ ========
+partial squares, normalising shift ``s``                          c1
+squared magnitude ``m`` of both lanes                            c2
+delayed magnitudes for the neighbour compare                      c3
+peak flag (needs the next pair's lane 0)                          c4
+busy bit set, first SRAM address in the partition's output reg    c5
+SRAM read (c6), top register beside the SRAM (c7)                 c7
+pulse word in the partition's input register                      c8
+``R`` from the table (shift and look-up in one stage)             c3
+``P = T R`` (two stages)                                          c5
+``g`` (shift, saturate)                                           c6
+scale ``c = x g`` of both lanes (two stages)                      c8
+tap times scale (10x16, two stages)                               c10
+overlap-add register, first tap                                   c11
+================================================================ ========
+
+The first tap belongs 16 samples (8 cycles) before the peak, so the signal is
+delayed 11 + 8 = 19 cycles in each stage, from its input register to its
+overlap-add register.
+
+The inter-sample prediction and final clip count from their input register
+(c0, which is stage 2's overlap-add register):
+
+============================================================= ========
+Step                                                          Ready at
+============================================================= ========
+three chord candidates of ``e`` for both orderings of I and Q c1
+``e`` (largest candidate, plus 4)                             c2
+window sums ``U`` of the pair's two mid-samples (needs next)  c4
+``M`` of both samples (needs the next pair's ``U``)           c6
+``z`` and ``RC``, and the clip decision                       c7
+``L RC`` (two stages)                                         c9
+gain ``G``                                                    c10
+``s G`` with the round-toward-zero term (two stages)          c12
+output register                                               c13
+============================================================= ========
+
+Latency counts from the cycle in which the top's release register is set
+(cycle 0) to the cycle in which the stream's first pair is in the output
+register.
+
+=========================================================== ======
+Section                                                     Cycles
+=========================================================== ======
+partition's release register, which addresses entry 0,      2
+and the buffer read register (stage 1's c0)
+stage 1, stage 2                                            38
+inter-sample prediction and final clip                      12
+output register                                             1
+total (limit 54)                                            53
+=========================================================== ======
+
+The total is the same in every channel because the partition is one macro.
+The margin is one cycle. Every aligning bench run reports the latency.
+
+Stage enable
+------------
+
+A disabled stage carries the signal through its delay line and overlap-add
+with no new pulses, so the channel's latency doesn't change. Disabling blocks
+new allocations at once, and the clock of detection, scale and allocation stops
+only when every generator of the stage is idle. A pulse that had started runs
+to its end with the scale it latched. On enable, allocation stays blocked for
+the first 9 cycles while detection and scale refill with current samples.
+
+A generator's clock gate is enabled by its allocation, its busy bit and any
+product still in its pipeline.
+
+Elastic buffer and alignment
+----------------------------
+
+Each channel's buffer has 16 entries of 64 bits in flops, a write side on the
+link clock and a read side on the core clock, with 5-bit Gray pointers (one bit
+wider than the address) and two-flop synchronizers.
+
+The read side controls one level, ``hold``, which the write side sees through a
+synchronizer. An arm raises ``hold`` and stops the channel (``tx_valid`` low).
+While ``hold`` is seen, the write side writes nothing, keeps its pointer at 0
+and answers with ``hold_ack``. Only when the read side sees ``hold_ack`` does it
+clear its own pointer and count as cleared. ``align_open`` drops ``hold``, and
+the write side then writes the first word with ``rx_valid`` and ``rx_somb`` to
+entry 0, and every valid word after it. ``align_release`` starts the read side
+at entry 0, one entry per cycle with no stalls.
+
+While a channel is stopped, its read side feeds zero words into stage 1. The
+arm comes at least 64 cycles before any release, so every alignment starts the
+data path from zero history, as the reference model does.
+
+After a link reset the write side waits for a full ``hold`` cycle (high, then
+low) before it captures again, so a link that leaves reset between alignments
+never writes into a stopped channel.
+
+The top's alignment sequence is in ``interface.rst``. Capture and release both
+follow one SYSREF edge, so the four buffers take the same multiblock whatever
+the phase of the arm.
+
+Floorplan
+---------
+
+The block is about 2.2 times as wide as it is tall. The four partitions stand
+in a row, all R0, each with a 12 um channel on its east side that holds its
+SRAMs, R0, level with the generators they serve and with their pins toward the
+partition. East of ch3's channel, a 40 um column holds the 40 x 40 um PLL
+keep-out at its south end, as a placement blockage and a routing blockage for
+signals on every layer. The south strip, about 14 um tall, carries every
+east-west connection of the top, because a partition blocks M1 to M6 and the
+top's only layer above it, M7, is vertical.
+
+Inside a partition data flows north to south: link capture and the elastic
+buffer at the north end, stage 1 and stage 2 below, and the prediction, clip
+and output registers at the south end. The buffer's write and read sides abut,
+so that the Gray buses stay short.
+
+The outline is derived from the first synthesis in ``runs/``.
+
+Power
+-----
+
+There is one supply pair, VDD and VSS. The partition has M1 and M2 rails and M5
+and M6 straps, with its supply pins on M6. The top adds M5 and M6 straps in its
+own area and M7 straps over everything, landing on the partitions' M6, and its
+supply pins are the M7 straps. The 3% static drop limit is shared, 2.0% for the
+top and 1.0% for the partition, and each SRAM counts 1.5 mW.
+
+Scan
+----
+
+Chains never mix clocks. Each partition has one rxclk chain and four coreclk
+chains. At the top, coreclk chain ``i`` of the four partitions is joined in
+series, the four rxclk chains stay apart, and the top adds one regclk chain and
+one coreclk chain, ten chains in all. No chain ends on a synchronizer's first
+stage.
