@@ -58,7 +58,9 @@ Register map
 ------------
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
-W1C bits clear when written with 1. All bits not listed read 0.
+W1C bits clear when written with 1, and a status event in the same cycle as
+the write wins. WC counters clear on any write and are not cleared by a read.
+All bits not listed read 0.
 
 Global registers:
 
@@ -87,8 +89,8 @@ Offset Name             Kind Fields
 0x4    STATUS           W1C  0 running (read only), 1 late link, 2 overflow,
                              3 underflow, 4 not cleared, 5 link reset,
                              6 stage 1 parity, 7 stage 2 parity, 8 access refused
-0x5    CLIP_COUNT       RC   31:0 clipped samples, saturating; any write clears
-0x6    DROP_COUNT       RC   15:0 stage 1 and 31:16 stage 2 dropped peaks,
+0x5    CLIP_COUNT       WC   31:0 clipped samples, saturating; any write clears
+0x6    DROP_COUNT       WC   15:0 stage 1 and 31:16 stage 2 dropped peaks,
                              each saturating; any write clears both
 ====== ================ ==== =====================================================
 
@@ -125,11 +127,14 @@ ALIGN_CONTROL. In each of the following core cycles, counted from the arm:
    clears its buffer by the hold handshake of ``plan.rst``. STATUS bits 1 to 5
    are cleared.
 2. The top waits 64 core cycles, which covers the handshake of a working link,
-   and then for the next rising edge of ``sysref``. Call ``S`` the first cycle
-   in which the top's ``sysref`` capture register is 1 after being 0.
+   and then for the next rising edge of ``sysref``. Call ``A`` the cycle in
+   which the top's arm register is 1, and ``S`` the first cycle at or after
+   ``A + 64`` in which the top's ``sysref`` capture register is 1 after being 0.
 3. The top's open register is set in cycle ``S + OPEN_DELAY`` and its release
    register in ``S + RELEASE_DELAY``, and each partition registers both one
-   cycle later. OPEN_DELAY must be at least 1 and less than RELEASE_DELAY.
+   cycle later. OPEN_DELAY must be at least 1 and less than RELEASE_DELAY. An
+   OPEN_DELAY of 0 acts as 1, and an open that would come after the release is
+   not sent.
 4. On the open, every write side that has acknowledged the hold takes the
    first word with ``rx_valid`` and ``rx_somb`` into entry 0.
 5. On the release, a channel whose buffer was cleared and holds a word starts,
@@ -183,11 +188,14 @@ Reset           What it does alone
 =============== ==========================================================================
 ``core_rst_n``  clears every register of the map to its reset value, the counters and
                 the alignment; every channel stops with its buffer held, and the write
-                sides clear through the hold. A register access in progress waits and
-                completes after the reset.
+                sides clear through the hold. For 63 core cycles after the reset the
+                core side takes no request. A register access that is still requested
+                then is carried out once; one that the core had already carried out
+                before the reset may be carried out again.
 ``reg_rst_n``   clears the register port and the register side of the bridge. An access
                 in progress is abandoned: a write may or may not have taken place. The
                 next request is served once the core side has seen the abandoned one end.
+                With both resets together, no abandoned access is carried out.
 ``rx{k}_rst_n`` clears link capture and the write side of channel ``k``; the read side
                 sees it through a synchronizer, stops the channel and sets STATUS bit 5.
                 The channel stays stopped until the next arm. No other channel is touched.

@@ -106,16 +106,18 @@ root table:
    normalising shift ``s = min(15 - L, 14)``.
 2. ``mn = m << 2s`` fits in 32 bits and lies in [2^28, 2^31] whenever ``v`` is
    not zero. The table index is ``idx = mn >> 23`` (9 bits).
-3. ``R = RSQ[idx]`` with ``RSQ[i] = min(65535, isqrt(floor(2^38 / (2i+1))))``,
-   so ``R`` is about ``2^30 / sqrt(mn)``.
+3. ``R = RSQ[idx]`` with
+   ``RSQ[i] = min(65535, (isqrt(floor(2^40 / (2i+1))) + 1) >> 1)``, the square
+   root of ``2^38 / (2i+1)`` rounded to nearest, so ``R`` is about
+   ``2^30 / sqrt(mn)`` at the middle of its interval.
 4. ``P = T * R`` (31 bits) and ``ratio = (P << s) >> 14``, about
    ``2^16 T/|x|``.
 5. ``g = 65535 - ratio`` if ``ratio < 65535``, else 0.
 6. ``cI = (I * g) >> 16`` and ``cQ = (Q * g) >> 16``.
 
 For ``x = 20000`` and ``T = 16000``, ``idx = 47``, ``R = 53791``,
-``ratio = 52530`` (exact: 52429), ``g = 13005`` and ``cI = 3968``, which leaves
-16032 after cancellation.
+``ratio = 52530`` (exact: 52429), ``g = 13005`` and ``cI = 3968``. With a tap
+of 511 the generator subtracts 3960, which leaves 16040.
 
 Generators and pulse words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -168,7 +170,7 @@ exceed the clip limit ``L``.
 
    The three lines are chords of ``sqrt(1 + t*t)`` on [0, 1/4], [1/4, 1/2]
    and [1/2, 1], with coefficients rounded up. ``e`` overstates ``|s|`` by at
-   most about 1.5%.
+   most about 2%.
 2. The window sum of the mid-sample between ``k`` and ``k+1``::
 
      U[k] = 9 (e[k] + e[k+1]) + e[k-1] + e[k+2]
@@ -195,7 +197,9 @@ the four samples in it get a gain of 0.8 and the interpolated peak is exactly
 the stages' thresholds.
 
 ``tx_sat`` is set with a valid output word in which either sample was clipped,
-and the clip counter adds the number of clipped samples (0 to 2).
+and the clip counter adds the number of clipped samples (0 to 2). A sample
+counts as clipped whenever its gain is below 1, so a small sample inside an
+over-limit window counts too, even where its value doesn't change.
 
 Stage timing and latency
 ------------------------
