@@ -174,7 +174,11 @@ A channel runs from its release to the next arm, error or reset. An empty
 buffer at a read while running (underflow, STATUS bit 3), or a word that finds
 the buffer full (overflow, bit 2, which also counts between the open and the
 release), stops the channel until the next arm. Its output stops at once.
-Overflow and underflow are never flagged while the buffer is held.
+Overflow and underflow are never flagged while the buffer is held. A stop
+reports one event: while running a link reset comes before an overflow, which
+comes before an underflow, and between the open and the release an overflow
+comes before not cleared, which comes before late. An arm in the same cycle
+suppresses them all.
 
 Resets
 ------
@@ -197,8 +201,11 @@ Reset           What it does alone
                 next request is served once the core side has seen the abandoned one end.
                 With both resets together, no abandoned access is carried out.
 ``rx{k}_rst_n`` clears link capture and the write side of channel ``k``; the read side
-                sees it through a synchronizer, stops the channel and sets STATUS bit 5.
-                The channel stays stopped until the next arm. No other channel is touched.
+                sees it through a synchronizer and, if the channel runs, stops it and sets
+                STATUS bit 5. The channel stays stopped until the next arm. During an
+                alignment the reset shows instead as bit 4 (no acknowledge of the hold) or
+                bit 1 (nothing captured); one that ends before the open doesn't disturb the
+                alignment. No other channel is touched.
 =============== ==========================================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``reg_ack``

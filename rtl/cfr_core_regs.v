@@ -1,0 +1,234 @@
+// Register map in the core domain.
+// A command from the bridge is decoded in one cycle, carried out in the next and
+// answered in the cycle after. A pulse memory access of a disabled stage first
+// waits until its generator is idle, then takes one SRAM cycle and is answered
+// from the output register beside the SRAM.
+module cfr_core_regs #(parameter NGEN = 2) (
+  input  wire                   coreclk,
+  input  wire                   rst_n,
+  input  wire                   command_valid,
+  input  wire                   command_write,
+  input  wire [11:0]            command_addr,
+  input  wire [31:0]            command_wdata,
+  output reg                    response_valid,
+  output reg  [31:0]            response_data,
+  output wire                   arm_request,
+  output reg  [7:0]             open_delay,
+  output reg  [7:0]             release_delay,
+  input  wire                   align_arm,
+  input  wire                   align_pending,
+  output wire [3:0]             clip_clear,
+  input  wire [127:0]           clip_count,
+  input  wire [3:0]             stat_running,
+  input  wire [19:0]            stat_event,
+  input  wire [7:0]             stat_parity_error,
+  input  wire [7:0]             stat_peak_drop,
+  input  wire [4*NGEN-1:0]      stat_gen_busy,
+  output wire [7:0]             cfg_stage_enable,
+  output wire [59:0]            cfg_stage1_threshold,
+  output wire [7:0]             cfg_stage1_shape,
+  output wire [59:0]            cfg_stage2_threshold,
+  output wire [7:0]             cfg_stage2_shape,
+  output wire [63:0]            cfg_clip_limit,
+  output reg  [4*NGEN-1:0]      memory_access,
+  output wire                   memory_write,
+  output wire [5:0]             memory_addr,
+  output wire [20:0]            memory_wdata,
+  input  wire [21*4*NGEN-1:0]   memory_read_data
+);
+
+  localparam MEMORIES = 4 * NGEN;
+  localparam STAGE1_GENERATORS = (NGEN + 1) / 2;
+  localparam [31:0] ID_VALUE = 32'h4346_5231;
+  localparam [3:0] NGEN_FIELD = NGEN;
+  localparam [31:0] PARAMETERS_VALUE = {24'd0, 4'd4, NGEN_FIELD};
+
+  // decode
+  reg decode_valid;
+  reg decode_write;
+  reg [3:0] decode_global;
+  reg [3:0] decode_channel;
+  reg [6:0] decode_offset;
+  reg [MEMORIES-1:0] decode_memory;
+  wire global_hit;
+  wire channel_hit;
+  wire memory_hit;
+
+  assign global_hit = command_addr[11:2] == 10'd0;
+  assign channel_hit = (command_addr[11:6] == 6'b000100) & (command_addr[3:0] < 4'd7);
+  assign memory_hit = command_addr[11:10] == 2'b10;
+
+  always @(posedge coreclk)
+    if (!rst_n)
+      decode_valid <= 1'b0;
+    else
+      decode_valid <= command_valid;
+
+  integer decode_index;
+  always @(posedge coreclk)
+    if (command_valid) begin
+      decode_write <= command_write;
+      for (decode_index = 0; decode_index < 4; decode_index = decode_index + 1) begin
+        decode_global[decode_index] <= global_hit & (command_addr[1:0] == decode_index[1:0]);
+        decode_channel[decode_index] <= channel_hit & (command_addr[5:4] == decode_index[1:0]);
+      end
+      for (decode_index = 0; decode_index < 7; decode_index = decode_index + 1)
+        decode_offset[decode_index] <= command_addr[3:0] == decode_index[3:0];
+      for (decode_index = 0; decode_index < MEMORIES; decode_index = decode_index + 1)
+        decode_memory[decode_index] <= memory_hit & (command_addr[9:6] == decode_index[3:0]);
+    end
+
+  // pulse memory refusal, by the enable of the stage that owns each generator
+  wire [MEMORIES-1:0] memory_stage_enabled;
+  wire [3:0] memory_refused;
+  wire memory_start;
+
+  genvar g;
+  generate
+    for (g = 0; g < MEMORIES; g = g + 1) begin : memory_owner
+      localparam CHANNEL = g / NGEN;
+      localparam STAGE = (g % NGEN) < STAGE1_GENERATORS ? 0 : 1;
+      assign memory_stage_enabled[g] = cfg_stage_enable[2*CHANNEL + STAGE];
+    end
+  endgenerate
+
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : refusal
+      assign memory_refused[k] = decode_valid & (|(decode_memory[k*NGEN +: NGEN] & memory_stage_enabled[k*NGEN +: NGEN]));
+    end
+  endgenerate
+
+  assign memory_start = decode_valid & (|decode_memory) & ~(|(decode_memory & memory_stage_enabled));
+
+  // global registers
+  reg [31:0] global_word;
+  wire global_write;
+
+  assign global_write = decode_valid & decode_write;
+  assign arm_request = global_write & decode_global[2] & command_wdata[0];
+
+  always @(posedge coreclk)
+    if (!rst_n) begin
+      open_delay <= 8'd8;
+      release_delay <= 8'd40;
+    end else if (global_write && decode_global[3]) begin
+      open_delay <= command_wdata[7:0];
+      release_delay <= command_wdata[15:8];
+    end
+
+  always @(posedge coreclk)
+    if (decode_valid)
+      global_word <= ({32{decode_global[0]}} & ID_VALUE)
+                   | ({32{decode_global[1]}} & PARAMETERS_VALUE)
+                   | ({32{decode_global[2]}} & {31'd0, align_pending})
+                   | ({32{decode_global[3]}} & {16'd0, release_delay, open_delay});
+
+  // Status clear of an arm, two cycles after the arm register: the partition
+  // registers the arm, and its status comes back through its output register.
+  reg [1:0] arm_delay;
+
+  always @(posedge coreclk)
+    if (!rst_n)
+      arm_delay <= 2'd0;
+    else
+      arm_delay <= {arm_delay[0], align_arm};
+
+  // channels
+  wire [127:0] channel_word;
+
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : channel
+      cfr_channel_regs u_channel_regs (
+        .coreclk           (coreclk),
+        .rst_n             (rst_n),
+        .select            (decode_valid & decode_channel[k]),
+        .write             (decode_write),
+        .offset            (decode_offset),
+        .wdata             (command_wdata),
+        .memory_refused    (memory_refused[k]),
+        .status_clear      (arm_delay[1]),
+        .stat_running      (stat_running[k]),
+        .stat_event        (stat_event[5*k +: 5]),
+        .stat_parity_error (stat_parity_error[2*k +: 2]),
+        .stat_peak_drop    (stat_peak_drop[2*k +: 2]),
+        .clip_count        (clip_count[32*k +: 32]),
+        .clip_clear        (clip_clear[k]),
+        .stage_enable      (cfg_stage_enable[2*k +: 2]),
+        .stage1_threshold  (cfg_stage1_threshold[15*k +: 15]),
+        .stage1_shape      (cfg_stage1_shape[2*k +: 2]),
+        .stage2_threshold  (cfg_stage2_threshold[15*k +: 15]),
+        .stage2_shape      (cfg_stage2_shape[2*k +: 2]),
+        .clip_limit        (cfg_clip_limit[16*k +: 16]),
+        .read_word         (channel_word[32*k +: 32])
+      );
+    end
+  endgenerate
+
+  // Pulse memory access. The SRAM is touched only after the generator has been
+  // seen idle with its stage disabled. A disabling ENABLE write is at least one
+  // bridge round trip older, so no new pulse can start after that check.
+  reg [4*NGEN-1:0] generator_busy;
+  reg memory_waiting;
+  reg [1:0] memory_phase;
+  wire memory_issue;
+
+  assign memory_issue = memory_waiting & ~(|(decode_memory & generator_busy));
+
+  always @(posedge coreclk)
+    if (!rst_n) begin
+      generator_busy <= {MEMORIES{1'b0}};
+      memory_waiting <= 1'b0;
+      memory_access <= {MEMORIES{1'b0}};
+      memory_phase <= 2'd0;
+    end else begin
+      generator_busy <= stat_gen_busy;
+      if (memory_start)
+        memory_waiting <= 1'b1;
+      else if (memory_issue)
+        memory_waiting <= 1'b0;
+      memory_access <= {MEMORIES{memory_issue}} & decode_memory;
+      memory_phase <= {memory_phase[0], |memory_access};
+    end
+
+  assign memory_write = command_write;
+  assign memory_addr = command_addr[5:0];
+  assign memory_wdata = command_wdata[20:0];
+
+  reg [20:0] memory_word;
+  integer memory_index;
+
+  always @(*) begin
+    memory_word = 21'd0;
+    for (memory_index = 0; memory_index < MEMORIES; memory_index = memory_index + 1)
+      memory_word = memory_word | ({21{decode_memory[memory_index]}} & memory_read_data[21*memory_index +: 21]);
+  end
+
+  // answer
+  reg register_answer;
+  reg [31:0] register_word;
+  integer channel_index;
+
+  always @(*) begin
+    register_word = global_word;
+    for (channel_index = 0; channel_index < 4; channel_index = channel_index + 1)
+      register_word = register_word | ({32{decode_channel[channel_index]}} & channel_word[32*channel_index +: 32]);
+  end
+
+  always @(posedge coreclk)
+    if (!rst_n) begin
+      register_answer <= 1'b0;
+      response_valid <= 1'b0;
+    end else begin
+      register_answer <= decode_valid & ~memory_start;
+      response_valid <= register_answer | memory_phase[1];
+    end
+
+  // response_data is the held bus back to regclk and changes only with response_valid
+  always @(posedge coreclk)
+    if (register_answer)
+      response_data <= decode_write ? 32'd0 : register_word;
+    else if (memory_phase[1])
+      response_data <= decode_write ? 32'd0 : {11'd0, memory_word};
+
+endmodule
