@@ -226,10 +226,15 @@ pulse word in the partition's input register                      c8
 ``R`` from the table (shift and look-up in one stage)             c3
 ``P = T R`` (two stages)                                          c5
 ``g`` (shift, saturate)                                           c6
-scale ``c = x g`` of both lanes (two stages)                      c8
+scale ``c = x g`` of the candidate lane (two stages)             c8
 tap times scale (10x16, two stages)                               c10
 overlap-add register, first tap                                   c11
 ================================================================ ========
+
+Up to the table look-up both lanes are computed. From c3 on, the scale
+pipeline carries one lane, chosen by the exact lane 0 decision: when lane 0 is
+not a peak, only lane 1 can be. This is exact and saves about 1,500 cells per
+stage.
 
 The first tap belongs 16 samples (8 cycles) before the peak, so the signal is
 delayed 11 + 8 = 19 cycles in each stage, from its input register to its

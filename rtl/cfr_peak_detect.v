@@ -1,12 +1,11 @@
 // Squared magnitude of both lanes and the local-peak flag.
 // We square the one's-complement magnitude a of each component and add
-// 2a + 1 for a negative one, so that no negation is needed. Each a^2 is split
-// into the squares and cross product of its byte halves (c1), which sum to m
-// in one five-operand add (c2). Products and multi-operand sums are
-// carry-save trees with one carry-propagate add at the end of each stage. The lane 0 compares and the first half of the
-// lane 1 compare are made at c3, and the lane 1 compare against the next
-// pair's lane 0 completes the flag at c4. Scale can take its lane from c3 on,
-// because a pair whose lane 0 is not a peak can only have a peak on lane 1.
+// 2a + 1 for a negative one, so that no negation is needed. The squares and
+// cross products of the byte halves of a (c1) sum to m in one five-term add
+// (c2). The lane 0 compares and the first half of the lane 1 compare are made
+// at c3, and the lane 1 compare against the next pair's lane 0 completes the
+// flag at c4. Scale can take its lane from c3 on, because a pair whose lane 0
+// is not a peak can only have a peak on lane 1.
 module cfr_peak_detect (
   input  wire        clk,
   input  wire [63:0] in_data,
@@ -36,10 +35,37 @@ module cfr_peak_detect (
       wire [15:0] q_low_sum;
       wire [15:0] q_low_carry;
 
-      cfr_square #(.WIDTH(7)) u_i_high_square (.value(magnitude_i[14:8]), .sum(i_high_sum), .carry(i_high_carry));
-      cfr_square #(.WIDTH(8)) u_i_low_square (.value(magnitude_i[7:0]), .sum(i_low_sum), .carry(i_low_carry));
-      cfr_square #(.WIDTH(7)) u_q_high_square (.value(magnitude_q[14:8]), .sum(q_high_sum), .carry(q_high_carry));
-      cfr_square #(.WIDTH(8)) u_q_low_square (.value(magnitude_q[7:0]), .sum(q_low_sum), .carry(q_low_carry));
+      cfr_square #(
+        .WIDTH(7)
+      ) u_i_high_square (
+        .value(magnitude_i[14:8]),
+        .sum(i_high_sum),
+        .carry(i_high_carry)
+      );
+
+      cfr_square #(
+        .WIDTH(8)
+      ) u_i_low_square (
+        .value(magnitude_i[7:0]),
+        .sum(i_low_sum),
+        .carry(i_low_carry)
+      );
+
+      cfr_square #(
+        .WIDTH(7)
+      ) u_q_high_square (
+        .value(magnitude_q[14:8]),
+        .sum(q_high_sum),
+        .carry(q_high_carry)
+      );
+
+      cfr_square #(
+        .WIDTH(8)
+      ) u_q_low_square (
+        .value(magnitude_q[7:0]),
+        .sum(q_low_sum),
+        .carry(q_low_carry)
+      );
 
       // cross products
       wire [14:0] i_cross_sum;
@@ -119,8 +145,21 @@ module cfr_peak_detect (
   wire [14:0] threshold_cross_sum;
   wire [14:0] threshold_cross_carry;
 
-  cfr_square #(.WIDTH(7)) u_threshold_high_square (.value(threshold[14:8]), .sum(threshold_high_sum), .carry(threshold_high_carry));
-  cfr_square #(.WIDTH(8)) u_threshold_low_square (.value(threshold[7:0]), .sum(threshold_low_sum), .carry(threshold_low_carry));
+  cfr_square #(
+    .WIDTH(7)
+  ) u_threshold_high_square (
+    .value(threshold[14:8]),
+    .sum(threshold_high_sum),
+    .carry(threshold_high_carry)
+  );
+
+  cfr_square #(
+    .WIDTH(8)
+  ) u_threshold_low_square (
+    .value(threshold[7:0]),
+    .sum(threshold_low_sum),
+    .carry(threshold_low_carry)
+  );
 
   cfr_multiplier #(
     .A_WIDTH(8),

@@ -2,8 +2,7 @@
 // the pair's peak. Both lanes get their normalising shift and reciprocal
 // square root look-up (c3), which is when detection knows whether lane 0 is a
 // peak. From there on only that lane goes through P = T R, the gain g and
-// c = x g, so nothing waits for the flag at c4. The sample for x g is taken
-// from the signal delay at c5. The second half of x g is left
+// c = x g, so nothing waits for the flag at c4. The second half of x g is left
 // combinational and lands in the scale register of the allocated generator
 // (c8).
 module cfr_peak_scale (
