@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 8
 
-.PHONY: all model cases bench check signoff views clean
+.PHONY: all model cases bench ci ci-function ci-flow signoff views clean
 
 all: views
 
@@ -18,6 +18,26 @@ cases:
 
 bench:
 	signoff run signoff/cfr_top.toml --only lock,design,bench
+	signoff run signoff/cfr_channel.toml --only lock,design,bench
+
+# CI: the function checks and the flow run side by side
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	$(PYTHON) model/cfr_model.py --selfcheck
+	$(PYTHON) model/cfr_model.py --latency
+	$(PYTHON) model/gen_cases.py --check
+	signoff run signoff/cfr_channel.toml --only lock,design,bench
+	signoff run signoff/cfr_top.toml --only lock,design,bench,mutants
+
+# The partition through global placement with its checks, then the top on its
+# abstract through the floorplan
+ci-flow:
+	$(MAKE) channel-gpl
+	$(MAKE) channel-early
+	$(MAKE) top-floorplan-check top-floorplan-early \
+	  CHANNEL_ODB=$(CURDIR)/build/chflow/results/asap7/cfr_channel/base/3_3_place_gp.odb
 
 include flow/channel.mk
 include flow/top.mk

@@ -68,33 +68,33 @@
   "reset": {
     "port": "core_rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "more_resets": [
     {
       "port": "reg_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "rx0_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "rx1_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "rx2_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     },
     {
       "port": "rx3_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

@@ -46,7 +46,7 @@
     {
       "port": "rx_rst_n",
       "active": "low",
-      "sync": true
+      "sync": false
     }
   ],
   "bench": {

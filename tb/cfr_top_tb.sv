@@ -1355,6 +1355,7 @@ module cfr_top_tb;
   task automatic test_reset_core();
     logic [31:0] value;
     longint ack_at;
+    bit done;
     start_run();
     load_case("align");
     write_case_pulses(0);
@@ -1397,6 +1398,34 @@ module cfr_top_tb;
     if (ack_at <= core_reset_release) report($sformatf("read acknowledged in cycle %0d during core reset (until %0d)",
                                                        ack_at, core_reset_release));
     if (value !== 32'h0) report($sformatf("ch1 ENABLE read across core reset: %08h, expected the reset value 0", value));
+
+    // A write held over a core reset and abandoned by a register reset 16 to 55 core
+    // cycles after the core reset ends, one cycle further each time, so that the held
+    // request is taken just before, during and after its withdrawal. The write takes
+    // place with its own data or not at all.
+    for (int gap = 16; gap < 56; gap++) begin
+      logic [31:0] written;
+      longint first_edge;
+      written = 32'h0001_2300 + 32'(gap);
+      fork
+        begin
+          @(posedge regclk);
+          first_edge = reg_edge;
+          wait_cycles(57 - gap);
+          core_reset(40);
+          while (reg_edge < first_edge + 7) @(posedge regclk);
+          register_reset(16);
+        end
+        begin
+          wait (core_rst_n === 1'b0);
+          register_access(1'b1, channel_address(2, STAGE1_CONFIG), written, value, done);
+        end
+      join
+      register_read(channel_address(2, STAGE1_CONFIG), value);
+      if (value !== 32'h7fff && value !== written)
+        report($sformatf("ch2 STAGE1_CONFIG %08h after a write abandoned %0d cycles after core reset, expected %08h or 7fff",
+                         value, gap, written));
+    end
     expect_all_status(32'h0);
 
     // alignment after reset with the reset configuration
@@ -2208,6 +2237,9 @@ module cfr_top_tb;
     for (int k = 0; k < channels; k++)
       expect_register(channel_address(k, CLIP_COUNT), 32'(clip_total[k]), $sformatf("ch%0d CLIP_COUNT", k));
     expect_all_status(RUNNING);
+
+    // low levels and thresholds
+    run_case("low_level", 0);
     print_alignment_figures();
   endtask
 

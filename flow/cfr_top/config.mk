@@ -1,0 +1,54 @@
+# cfr_top: four channel partitions, eight pulse SRAMs and the top's own logic
+export PLATFORM = asap7
+export DESIGN_NAME = cfr_top
+export DESIGN_NICKNAME = cfr_top
+
+PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+TOP_SCRIPTS := $(PROJECT_ROOT)/flow/cfr_top
+
+# Partition views, written by make top-abstract
+CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/topflow/channel_views
+SRAM = fakeram7_64x21
+
+# Synthesis
+TOP_DESIGN ?= $(PROJECT_ROOT)/design.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_DESIGN)))
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/constraints/cfr_top.sdc
+export SYNTH_BLACKBOXES = cfr_channel
+export CORNER = WC
+export ASAP7_USE_VT = LVT SLVT RVT
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at this clock
+export ADDER_MAP_FILE :=
+
+# Macros
+export ADDITIONAL_LEFS = $(CHANNEL_VIEWS)/cfr_channel.lef \
+                         $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_LIBS = $(CHANNEL_VIEWS)/cfr_channel_slow.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(CHANNEL_VIEWS)/cfr_channel_slow.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(CHANNEL_VIEWS)/cfr_channel_fast.lib \
+                        $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(TOP_SCRIPTS)/outline.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_SCRIPTS)/floorplan.tcl
+# Every macro is placed by floorplan.tcl, so the macro placer finds nothing to move.
+export MACRO_PLACE_HALO = 0 0
+# Rows stop close to the macros, so the 6 um beside each SRAM's pins keeps room for its
+# output register and hold buffers.
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0

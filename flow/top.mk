@@ -1,0 +1,66 @@
+# cfr_top: synthesis and placement on the partitions' abstract
+
+TOP_WORK = $(CURDIR)/build/topflow
+TOP_RESULTS = $(TOP_WORK)/results/asap7/cfr_top/base
+TOP_THREADS = 8
+TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/cfr_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS)
+
+# The abstract comes from the placed partition, so the top can be placed before the
+# partition is routed. The views are written from a copy, which a rerun of the partition's
+# flow cannot pull away halfway through.
+CHANNEL_ODB ?= $(CURDIR)/build/chflow/results/asap7/cfr_channel/base/3_place.odb
+CHANNEL_VIEWS = $(TOP_WORK)/channel_views
+CHANNEL_VIEW_FILES = $(CHANNEL_VIEWS)/cfr_channel.lef \
+	$(foreach corner,slow typical fast,$(CHANNEL_VIEWS)/cfr_channel_$(corner).lib)
+
+.PHONY: top-abstract top-synth top-place top-early top-check top-feeds
+
+top-abstract: $(CHANNEL_VIEW_FILES)
+
+$(CHANNEL_VIEW_FILES) &: $(CHANNEL_ODB) flow/cfr_top/abstract.tcl flow/constraints/cfr_channel.sdc
+	mkdir -p $(CHANNEL_VIEWS)
+	cp $(CHANNEL_ODB) $(CHANNEL_VIEWS)/cfr_channel_placed.odb
+	for corner in slow typical fast; do \
+	  VIEW_CORNER=$$corner CHANNEL_ODB=$(CHANNEL_VIEWS)/cfr_channel_placed.odb CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
+	  CHANNEL_SDC=$(CURDIR)/flow/constraints/cfr_channel.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/cfr_top/abstract.tcl \
+	    > $(CHANNEL_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(CHANNEL_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	done
+
+top-synth: top-abstract
+	$(TOP_FLOW) synth
+
+top-place: top-synth
+	$(TOP_FLOW) place
+
+top-early: top-place
+	signoff run signoff/cfr_top.toml --early $(TOP_RESULTS)/3_place.odb
+
+top-check: top-place
+	$(PYTHON) scripts/check_top_floorplan.py --odb $(TOP_RESULTS)/3_place.odb --config flow/cfr_top/config.mk
+
+# Feed points move with the outline. This fails when signoff/cfr_top_feeds.toml no longer
+# matches the placed top; copy the new file over it then.
+top-feeds: top-place
+	FEED_ODB=$(TOP_RESULTS)/3_place.odb FEED_OUT=$(TOP_WORK)/cfr_top_feeds.toml \
+	  openroad -no_init -no_splash -exit flow/cfr_top/feed_points.tcl
+	diff -q $(TOP_WORK)/cfr_top_feeds.toml signoff/cfr_top_feeds.toml
+
+# CI stops the top at its floorplan: macros, keep-out, pins and grid are all in place there
+.PHONY: top-floorplan top-floorplan-check top-floorplan-early
+
+top-floorplan: top-synth
+	$(TOP_FLOW) floorplan
+
+top-floorplan-check: top-floorplan
+	$(PYTHON) scripts/check_top_floorplan.py --odb $(TOP_RESULTS)/2_floorplan.odb --config flow/cfr_top/config.mk
+
+top-floorplan-early: top-floorplan
+	signoff run signoff/cfr_top.toml --early $(TOP_RESULTS)/2_floorplan.odb
+
+# Placed timing at SS (setup) and FF (hold), for the run records
+.PHONY: top-timing
+top-timing:
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=timing_3_place \
+	  TIMING_ODB=$(TOP_RESULTS)/3_place.odb TIMING_SDC=$(CURDIR)/flow/constraints/cfr_top.sdc SDC_MODE=func

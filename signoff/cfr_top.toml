@@ -1,0 +1,80 @@
+# Spindletree-CFR top level, as built by flow/cfr_top
+include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top_feeds.toml"]
+design = "design.json"
+
+[files]
+synth = "build/topflow/results/asap7/cfr_top/base/1_2_yosys.v"
+odb = "build/topflow/results/asap7/cfr_top/base/6_final.odb"
+gds = "build/topflow/results/asap7/cfr_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/cfr_top.sdc"]
+vars = { SDC_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/cfr_top.sdc"]
+vars = { SDC_MODE = "shift" }
+
+# Macros
+[[macro]]
+name = "fakeram7_64x21"
+
+# The partition's abstract and timing views, written from its placed database by make top-abstract
+[[macro]]
+name = "cfr_channel"
+lef = "build/topflow/channel_views/cfr_channel.lef"
+lib = { slow = "build/topflow/channel_views/cfr_channel_slow.lib", typical = "build/topflow/channel_views/cfr_channel_typical.lib", fast = "build/topflow/channel_views/cfr_channel_fast.lib" }
+
+# Register bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request"]
+reason = "request level into the core clock, held until acknowledged"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.acknowledge"]
+reason = "acknowledge level into the register clock, held until the request falls"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_write", "u_reg_port.access_addr", "u_reg_port.access_wdata"]
+reason = "access bus held while the request is high, captured once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.response_data"]
+reason = "read data held while the acknowledge is high, captured once the synchronized acknowledge is seen"
+
+# Raw resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "core and register resets, asynchronous to every clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers in shift"
+
+[[crossing]]
+scheme = "other"
+from = ["rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
+reason = "link resets go straight to their partition, which synchronizes each on its own link clock"
+
+# Scan chains are stitched later
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis"
+
+# Coverage
+[[coverage.exclude]]
+module = "cfr_clip_counters"
+text = ["else if (sum[32])"]
+reason = "a 32-bit count saturates only after 2^32 - 1 clipped samples, over 2.1 billion core cycles even with both samples of every word clipped, which no bench run reaches"
