@@ -333,7 +333,25 @@ buffer at the north end, stage 1 and stage 2 below, and the prediction, clip
 and output registers at the south end. The buffer's write and read sides abut,
 so that the Gray buses stay short.
 
-The outline is derived from the first synthesis in ``runs/``.
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis of a channel gave about 72,000 cells (74,000 with the
+committed synthesis settings, 8,780 um2) at NGEN 2, the smallest generator
+count, against a planned 28,000. So NGEN stays 2, and the block holds about
+296,000 cells of logic in its four partitions and 5,300 in the top, with 8
+SRAMs. The size comes from the arithmetic fixed above: both lanes' squares
+and table look-ups in every stage, the three-chord bound of every sample, and
+multiplies split over two registers.
+
+The partition's core is sized for 58% final utilization. Scan flops and
+placement repair add about 7% to the synthesized area, so the core of
+87.102 x 200.34 um (die 88.182 x 201.42 um, 1:2.28) is 54% full after
+placement and leaves four points for the clock tree and hold repair. With a
+partition pitch of 99.792 um (the partition plus its channel, on a 0.432 um
+grid) the channels are 11.61 um wide, and the block is 439.6 x 218.7 um
+(2.01:1). It is less wide than planned because the channels and the keep-out
+column keep their widths while the partitions grew.
 
 Power
 -----

@@ -9,7 +9,8 @@ CHANNEL_LOGS = $(CHANNEL_WORK)/logs/asap7/cfr_channel/$(CHANNEL_VARIANT)
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN and take SDFH later.
 CHANNEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-CHANNEL_FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# ORFS steps run one at a time; under a parallel make its by-product files race
+CHANNEL_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/cfr_channel/config.mk \
 	WORK_HOME=$(CURDIR)/$(CHANNEL_WORK) FLOW_VARIANT=$(CHANNEL_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(CHANNEL_DONT_USE)"
