@@ -20,16 +20,19 @@ bench:
 	signoff run signoff/cfr_top.toml --only lock,design,bench
 	signoff run signoff/cfr_channel.toml --only lock,design,bench
 
-# CI: the function checks and the flow run side by side
+# CI: the function checks and the flow run side by side, then the mutants alone.
+# signoff's mutant run stopped once with a missing proof log while the flow ran
+# beside it, and passed when run alone.
 ci:
 	$(MAKE) -j2 ci-function ci-flow
+	signoff run signoff/cfr_top.toml --only lock,design,mutants
 
 ci-function:
 	$(PYTHON) model/cfr_model.py --selfcheck
 	$(PYTHON) model/cfr_model.py --latency
 	$(PYTHON) model/gen_cases.py --check
 	signoff run signoff/cfr_channel.toml --only lock,design,bench
-	signoff run signoff/cfr_top.toml --only lock,design,bench,mutants
+	signoff run signoff/cfr_top.toml --only lock,design,bench
 
 # The partition through global placement with its checks, then the top on its
 # abstract through the floorplan

@@ -1,5 +1,5 @@
-Channel placement (channel-place-1, channel-cts-0)
-==================================================
+Channel placement (channel-place-1, channel-place-2, channel-cts-0)
+===================================================================
 
 The partition core is 87.102 x 200.34 um (1,613 sites by 742 rows), 1:2.28.
 Synthesis gives 8,780 um2; scan flops and placement repair add about 7%, so the
@@ -30,3 +30,17 @@ port and repair buffers had none; ``global_connect`` now runs after each step
 that adds cells.
 
 Not run yet: the clock tree with the fixed SDC, and hold at FF.
+
+channel-place-2 is the same flow from the flow's default variant
+(``make channel-place``, 13 minutes on 8 threads), and gives the same figures.
+From ``make channel-timing``::
+
+  worst slack max -17.2
+  worst slack min -0.4
+  tns max -27.4
+  u_predict.zeros_0[0] -> u_predict.g_gain[0].table_7[1]   -17.2 (VIOLATED)
+    21 levels, 58 ps clock-to-output, 778 ps arrival, 761 ps required
+
+The worst path is the reciprocal table look-up of the final gain after the
+leading-zero count, one stage of the inter-sample prediction. It is left for
+the clock-tree pass, where repair after the tree normally recovers this much.

@@ -1,5 +1,5 @@
-Top placement (top-place-1, top-floorplan-2)
-============================================
+Top placement (top-place-1, top-floorplan-2, top-place-2)
+=========================================================
 
 The top is derived from the partition by query: the partitions stand in a row
 at a pitch of the partition width plus the channel, rounded down to 0.432 um,
@@ -33,3 +33,17 @@ top-floorplan-2 is the CI chain on the current partition outline (88.182 x
 2.01:1, channels 11.61 um, and every floorplan check passed (partitions,
 SRAMs, keep-out, pin sides, M7 supply pins, no supply wire above M7), with
 ``signoff run --early`` PARTIAL at both levels and all its checks passed.
+
+top-place-2 places the top on the views of channel-place-2, on the same
+439.6 x 218.7 um outline. From ``make top-timing``::
+
+  worst slack max 53.0
+  worst slack min -4.1
+  tns max 0.0
+  u_core_regs.response_data[2] (SRAM read-back across the strip)   53.00 (MET)
+  u_reg_bridge.read_data[16]   (held bus, 600 ps bound)           259.64 (MET)
+  u_ch0/rx_valid               (rx port to partition)             347.35 (MET)
+
+The partition-facing figures still rest on views without a clock tree, as
+above, and the top's own flops are DFFHQx4, which has no scan twin; the top's
+scan swap is not in its flow yet.
