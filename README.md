@@ -19,7 +19,7 @@ full sign-off run are still open (see Open items).
 ## Targets and results
 
 Figures come from the runs named in `runs/README.rst`, all made on the RTL of
-commit 6d6ab6b (the trial netlist), with the flow settings of the commit that
+commit 271b5e7 (the trial netlist), with the flow settings of the commit that
 records them.
 
 | Target | Limit | Measured | Run |
