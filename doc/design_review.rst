@@ -136,7 +136,10 @@ Second round
      - Disable blocks allocation at once. The detection and scale clock stops
        only when every generator of the stage is idle, and allocation stays
        blocked for 9 cycles after an enable while the detector refills.
-     - ``+test=reload`` (disable two cycles after a peak).
+     - ``+test=reload`` (disable two cycles after a peak). A directed case
+       that disables the stage with a peak still in the detector and enables
+       it again is not in the bench yet; the 9-cycle block is in the RTL and
+       the model.
    * - 2
      - With one link down, waiting for all four buffer clears never released
        the good links; not waiting let an open reach a write side that was

@@ -62,6 +62,8 @@ Everything not yet met is listed in `signoff/pending` with its figure.
   table look-up; the partition-facing slacks at the top rest on views without
   a clock tree.
 - The top's own flops are not yet swapped for scan flops.
+- No bench case yet disables a stage with a peak still in its detector and
+  enables it again (second review, case 1).
 
 ## Tools
 
