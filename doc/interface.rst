@@ -3,7 +3,7 @@ Spindletree-CFR interface
 
 This is what is seen at the ports and registers of ``cfr_top`` and of the
 channel partition ``cfr_channel``. The arithmetic of the data path is in
-``plan.rst``.
+the design plan.
 
 Top ports
 ---------
@@ -34,7 +34,7 @@ Port                                         Dir Clock     Meaning
 ``scan_in[9:0]``, ``scan_out[9:0]``          in, out       scan chains
 ============================================ === ========= =====================================
 
-The word format is in ``plan.rst``. ``tx{k}_data`` holds the previous value's
+The word format is in the design plan. ``tx{k}_data`` holds the previous value's
 pipeline contents while ``tx{k}_valid`` is low, and carries no meaning then.
 ``tx{k}_sat`` is only set together with ``tx{k}_valid``.
 
@@ -108,7 +108,7 @@ Pulse memory
 Generator ``i`` of channel ``k`` has SRAM ``g = k NGEN + i``, which is words
 ``0x800 + 0x40 g`` to ``0x800 + 0x40 g + 63``. Generators
 ``0`` to ``ceil(NGEN/2) - 1`` belong to stage 1 and the rest to stage 2. Bits
-20:0 of a word are the pulse word of ``plan.rst``.
+20:0 of a word are the pulse word of the design plan.
 
 Software loads a pulse memory with its stage disabled. If the stage is enabled,
 the access completes with no effect, reads 0 and sets STATUS bit 8 of the
@@ -124,7 +124,7 @@ ALIGN_CONTROL. In each of the following core cycles, counted from the arm:
 
 1. The top sends ``align_arm`` to all four partitions through equal register
    stages. Each partition stops its output (``tx_valid`` low from then on) and
-   clears its buffer by the hold handshake of ``plan.rst``. STATUS bits 1 to 5
+   clears its buffer by the hold handshake of the design plan. STATUS bits 1 to 5
    are cleared.
 2. The top waits 64 core cycles, which covers the handshake of a working link,
    and then for the next rising edge of ``sysref``. Call ``A`` the cycle in

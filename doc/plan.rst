@@ -11,7 +11,7 @@ stages, predicts the peaks that the interpolators will make between samples,
 and clips what is left so that the DAC never saturates. It is built in ASAP7
 with OpenROAD-flow-scripts and our own Tcl hooks.
 
-The ports and registers are specified in ``interface.rst``. This document
+The ports and registers are specified in the interface document. This document
 covers the data path, its arithmetic and timing, and the physical plan.
 
 Levels, clocks and modes
@@ -312,7 +312,7 @@ After a link reset the write side waits for a full ``hold`` cycle (high, then
 low) before it captures again, so a link that leaves reset between alignments
 never writes into a stopped channel.
 
-The top's alignment sequence is in ``interface.rst``. Capture and release both
+The top's alignment sequence is in the interface document, section Alignment. Capture and release both
 follow one SYSREF edge, so the four buffers take the same multiblock whatever
 the phase of the arm.
 
