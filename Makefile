@@ -17,7 +17,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 bench:
-	signoff run signoff/cfr_top.toml --only lock,design,bench
+	signoff run signoff/cfr_top.toml --only lock,design,bench,coverage
 	signoff run signoff/cfr_channel.toml --only lock,design,bench
 
 # CI: the function checks and the flow run side by side, then the mutants alone.
@@ -25,14 +25,14 @@ bench:
 # beside it, and passed when run alone.
 ci:
 	$(MAKE) -j2 ci-function ci-flow
-	signoff run signoff/cfr_top.toml --only lock,design,mutants
+	signoff run signoff/cfr_top.toml --only lock,design,mutants --out build/signoff-ci/top-mutants
 
 ci-function:
 	$(PYTHON) model/cfr_model.py --selfcheck
 	$(PYTHON) model/cfr_model.py --latency
 	$(PYTHON) model/gen_cases.py --check
-	signoff run signoff/cfr_channel.toml --only lock,design,bench
-	signoff run signoff/cfr_top.toml --only lock,design,bench
+	signoff run signoff/cfr_channel.toml --only lock,design,bench --out build/signoff-ci/channel-bench
+	signoff run signoff/cfr_top.toml --only lock,design,bench,coverage --out build/signoff-ci/top-bench
 
 # The partition through global placement with its checks, then the top on its
 # abstract through the floorplan
@@ -40,7 +40,7 @@ ci-flow:
 	$(MAKE) channel-gpl
 	$(MAKE) channel-early
 	$(MAKE) top-floorplan-check top-floorplan-early \
-	  CHANNEL_ODB=$(CURDIR)/build/chflow/results/asap7/cfr_channel/base/3_3_place_gp.odb
+	  CHANNEL_ODB=$(CURDIR)/build/chflow/results/asap7/cfr_channel/base/3_3_place_gp.odb CHANNEL_VIEW_STAGE=placed
 
 include flow/channel.mk
 include flow/top.mk

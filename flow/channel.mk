@@ -26,7 +26,7 @@ define channel_checks
 	  --config flow/cfr_channel/config.mk
 endef
 
-.PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-cts channel-early channel-clean
+.PHONY: channel-synth channel-floorplan channel-gpl channel-place channel-cts channel-grt channel-route channel-final channel-early channel-clean
 
 channel-synth:
 	$(CHANNEL_FLOW) synth
@@ -45,6 +45,16 @@ channel-place:
 
 channel-cts:
 	$(CHANNEL_FLOW) cts
+
+channel-grt:
+	$(CHANNEL_FLOW) $(CURDIR)/$(CHANNEL_RESULTS)/5_1_grt.odb
+
+channel-route:
+	$(CHANNEL_FLOW) route
+
+# Final database, netlist, SPEF and GDS
+channel-final:
+	$(CHANNEL_FLOW) finish
 
 channel-early:
 	signoff run signoff/cfr_channel.toml --early $(CHANNEL_RESULTS)/3_3_place_gp.odb

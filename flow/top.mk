@@ -4,12 +4,14 @@ TOP_WORK = $(CURDIR)/build/topflow
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cfr_top/base
 TOP_THREADS = 8
 TOP_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(CURDIR)/flow/cfr_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS)
+	DESIGN_CONFIG=$(CURDIR)/flow/cfr_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) \
+	DONT_USE_CELLS="$(CHANNEL_DONT_USE)"
 
 # The abstract comes from the placed partition, so the top can be placed before the
 # partition is routed. The views are written from a copy, which a rerun of the partition's
 # flow cannot pull away halfway through.
-CHANNEL_ODB ?= $(CURDIR)/build/chflow/results/asap7/cfr_channel/base/3_place.odb
+CHANNEL_ODB ?= $(CURDIR)/build/chflow/results/asap7/cfr_channel/base/6_final.odb
+CHANNEL_VIEW_STAGE ?= routed
 CHANNEL_VIEWS = $(TOP_WORK)/channel_views
 CHANNEL_VIEW_FILES = $(CHANNEL_VIEWS)/cfr_channel.lef \
 	$(foreach corner,slow typical fast,$(CHANNEL_VIEWS)/cfr_channel_$(corner).lib)
@@ -22,7 +24,7 @@ $(CHANNEL_VIEW_FILES) &: $(CHANNEL_ODB) flow/cfr_top/abstract.tcl flow/constrain
 	mkdir -p $(CHANNEL_VIEWS)
 	cp $(CHANNEL_ODB) $(CHANNEL_VIEWS)/cfr_channel_placed.odb
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner CHANNEL_ODB=$(CHANNEL_VIEWS)/cfr_channel_placed.odb CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
+	  VIEW_CORNER=$$corner VIEW_STAGE=$(CHANNEL_VIEW_STAGE) CHANNEL_ODB=$(CHANNEL_VIEWS)/cfr_channel_placed.odb CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
 	  CHANNEL_SDC=$(CURDIR)/flow/constraints/cfr_channel.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/cfr_top/abstract.tcl \
 	    > $(CHANNEL_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(CHANNEL_VIEWS)/abstract_$$corner.log; exit 1; }; \
@@ -33,6 +35,16 @@ top-synth: top-abstract
 
 top-place: top-synth
 	$(TOP_FLOW) place
+
+.PHONY: top-cts top-route top-final
+top-cts: top-place
+	$(TOP_FLOW) cts
+
+top-route: top-cts
+	$(TOP_FLOW) route
+
+top-final: top-route
+	$(TOP_FLOW) finish
 
 top-early: top-place
 	signoff run signoff/cfr_top.toml --early $(TOP_RESULTS)/3_place.odb

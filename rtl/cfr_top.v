@@ -53,8 +53,20 @@ module cfr_top (
   localparam NGEN = 2;
   localparam MEMORIES = 4 * NGEN;
 
-  // scan chains are stitched at insertion
-  assign scan_out = 10'd0;
+  // Scan chains. Chains 0 to 3 are the link chains of partitions 0 to 3.
+  // Chains 4 to 7 each run through core chain 1 to 4 of partitions 0, 1, 2
+  // and 3 in series. Chain 8 (core clock) and chain 9 (register clock) hold
+  // the top's own flops and are stitched at insertion, tied low until then.
+  wire [4:0] ch0_scan_out;
+  wire [4:0] ch1_scan_out;
+  wire [4:0] ch2_scan_out;
+  wire [4:0] ch3_scan_out;
+  assign scan_out[0] = ch0_scan_out[0];
+  assign scan_out[1] = ch1_scan_out[0];
+  assign scan_out[2] = ch2_scan_out[0];
+  assign scan_out[3] = ch3_scan_out[0];
+  assign scan_out[7:4] = ch3_scan_out[4:1];
+  assign scan_out[9:8] = 2'd0;
 
   // resets
   wire core_reset_n;
@@ -267,8 +279,8 @@ module cfr_top (
     .pm_data              (pm_data[0*21*NGEN +: 21*NGEN]),
     .scan_en              (scan_en),
     .scan_mode            (scan_mode),
-    .scan_in              (5'd0),
-    .scan_out             ()
+    .scan_in              ({scan_in[7:4], scan_in[0]}),
+    .scan_out             (ch0_scan_out)
   );
 
   cfr_channel u_ch1 (
@@ -302,8 +314,8 @@ module cfr_top (
     .pm_data              (pm_data[1*21*NGEN +: 21*NGEN]),
     .scan_en              (scan_en),
     .scan_mode            (scan_mode),
-    .scan_in              (5'd0),
-    .scan_out             ()
+    .scan_in              ({ch0_scan_out[4:1], scan_in[1]}),
+    .scan_out             (ch1_scan_out)
   );
 
   cfr_channel u_ch2 (
@@ -337,8 +349,8 @@ module cfr_top (
     .pm_data              (pm_data[2*21*NGEN +: 21*NGEN]),
     .scan_en              (scan_en),
     .scan_mode            (scan_mode),
-    .scan_in              (5'd0),
-    .scan_out             ()
+    .scan_in              ({ch1_scan_out[4:1], scan_in[2]}),
+    .scan_out             (ch2_scan_out)
   );
 
   cfr_channel u_ch3 (
@@ -372,8 +384,8 @@ module cfr_top (
     .pm_data              (pm_data[3*21*NGEN +: 21*NGEN]),
     .scan_en              (scan_en),
     .scan_mode            (scan_mode),
-    .scan_in              (5'd0),
-    .scan_out             ()
+    .scan_in              ({ch2_scan_out[4:1], scan_in[3]}),
+    .scan_out             (ch3_scan_out)
   );
 
 endmodule

@@ -35,7 +35,7 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export CORE_AREA = 0.54 0.54 87.642 200.88
 export DIE_AREA = 0 0 88.182 201.42
 export FOOTPRINT_TCL = $(CHANNEL_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(CHANNEL_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(CHANNEL_FLOW_DIR)/restore_sdc.tcl
 export PDN_TCL = $(CHANNEL_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
@@ -47,7 +47,7 @@ export MAX_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/connect_supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/post_gpl.tcl
 export POST_RESIZE_TCL = $(CHANNEL_FLOW_DIR)/connect_supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/connect_supplies.tcl
 
@@ -55,6 +55,9 @@ export POST_DETAIL_PLACE_TCL = $(CHANNEL_FLOW_DIR)/connect_supplies.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# Clock buffers in SLVT keep the insertion delay inside the partition's share
+# of the block's budget; they are few.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(CHANNEL_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(CHANNEL_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -22,11 +22,28 @@ while { [gets $source line] >= 0 } {
 }
 close $source
 close $copy
+# A database with a clock tree is timed on the propagated tree, a routed one on
+# extracted parasitics
+set stage placed
+if {[info exists ::env(VIEW_STAGE)]} {
+  set stage $::env(VIEW_STAGE)
+}
+if {$stage ni {placed cts routed}} {
+  error "abstract.tcl: unknown stage $stage"
+}
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
 set ::env(SDC_MODE) func
 read_sdc $sdc
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$stage eq "routed"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name cfr_channel_$corner \

@@ -43,6 +43,8 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 0.5
 export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
+# Scan flops in place of the plain ones; DFFHQx4 is barred on make's command line
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -50,5 +52,17 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/post_gpl.tcl
+
+# Clock tree. The partitions' views carry their insertion delay, so the tree
+# builder starts each partition's clock pin early by it. The SRAMs leave the
+# tree while it is built and join the register tree after (cts_pre.tcl,
+# cts_post.tcl). Timing repair follows in cts_post.tcl on the propagated tree.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_post.tcl
+export TOP_SDC = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0

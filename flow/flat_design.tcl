@@ -1,0 +1,163 @@
+# Flat view of one level for one corner and mode: netlists, SPEF and the level's SDC
+
+set level $::env(FLAT_LEVEL)
+set corner $::env(FLAT_CORNER)
+set mode $::env(SDC_MODE)
+if { $level ni {top channel} } {
+  error "flat_design.tcl: unknown level $level"
+}
+set process [dict get {slow SS fast FF} $corner]
+set platform $::env(PLATFORM_DIR)
+
+# Inputs
+set inputs [list $::env(CHANNEL_NETLIST) $::env(CHANNEL_SPEF) $::env(CHANNEL_SDC)]
+if { $level eq "top" } {
+  lappend inputs $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TOP_SDC) \
+    $platform/lib/NLDM/fakeram7_64x21.lib
+}
+set missing {}
+foreach path $inputs {
+  if { ![file readable $path] } {
+    lappend missing $path
+  }
+}
+if { [llength $missing] } {
+  error "flat_design.tcl: missing [join $missing {, }]"
+}
+
+# Libraries
+set libraries [lsort [glob -nocomplain \
+  $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,SL,R}VT_${process}_nldm_2\[12\]*.lib*]]
+if { [llength $libraries] != 15 } {
+  error "flat_design.tcl: expected 15 $process libraries, found [llength $libraries]"
+}
+foreach library $libraries {
+  read_liberty $library
+}
+if { $level eq "top" } {
+  # The pulse SRAM has a typical view only; the SDC derates it by 10% each way
+  read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
+}
+
+# Netlists
+# The top's netlist leaves cfr_channel as a black box. With the partition's
+# netlist read beside it, link_design makes u_ch0 to u_ch3 hierarchical
+# instances of one module, so every path runs through the partitions' cells.
+if { $level eq "top" } {
+  read_verilog $::env(TOP_NETLIST)
+  read_verilog $::env(CHANNEL_NETLIST)
+  link_design cfr_top
+  set partitions {u_ch0 u_ch1 u_ch2 u_ch3}
+  foreach partition $partitions {
+    set cell [get_cells -quiet $partition]
+    if { [llength $cell] != 1 || [get_property $cell ref_name] ne "cfr_channel" } {
+      error "flat_design.tcl: no cfr_channel instance $partition in the top netlist"
+    }
+  }
+} else {
+  read_verilog $::env(CHANNEL_NETLIST)
+  link_design cfr_channel
+  set partitions {}
+}
+
+set unlinked {}
+set leaves [sta::leaf_instance_iterator]
+while { [$leaves has_next] } {
+  set instance [$leaves next]
+  if { [$instance liberty_cell] eq "NULL" } {
+    lappend unlinked "[get_full_name $instance] ([get_property $instance ref_name])"
+  }
+}
+$leaves finish
+if { [llength $unlinked] } {
+  error "flat_design.tcl: [llength $unlinked] instances without a library cell:\n  [join [lrange $unlinked 0 19] "\n  "]"
+}
+
+# Parasitics
+if { $level eq "top" } {
+  read_spef $::env(TOP_SPEF)
+  foreach partition $partitions {
+    read_spef -path $partition $::env(CHANNEL_SPEF)
+  }
+} else {
+  read_spef $::env(CHANNEL_SPEF)
+}
+
+# Every driver with a load must be annotated. A driver without loads has no net
+# in the extraction, so it is listed and passed.
+set annotation [file join $::env(FLAT_OUT) annotation.rpt]
+report_parasitic_annotation -report_unannotated > $annotation
+set stream [open $annotation]
+set annotation_text [read $stream]
+close $stream
+set counts [regexp -all -inline {Found (\d+) (?:partially )?unannotated drivers} $annotation_text]
+if { [llength $counts] != 4 } {
+  error "flat_design.tcl: no driver counts in $annotation"
+}
+set unannotated {}
+set loadless {}
+foreach line [split $annotation_text "\n"] {
+  if { ![regexp {^\s+(\S+)$} $line -> name] } {
+    continue
+  }
+  set pin [sta::find_pin $name]
+  if { $pin eq "NULL" } {
+    error "flat_design.tcl: unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if { [llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1 } {
+    lappend loadless $name
+  } else {
+    lappend unannotated $name
+  }
+}
+if { [llength $loadless] } {
+  puts "flat_design.tcl: [llength $loadless] unannotated drivers without loads: [join $loadless { }]"
+}
+if { [llength $unannotated] } {
+  error "flat_design.tcl: [llength $unannotated] unannotated drivers with loads:\n  [join [lrange $unannotated 0 19] "\n  "]"
+}
+
+# Constraints
+# FLAT_IDEAL_CLOCKS is for placed databases only, which have no tree to propagate
+set ::clock_tree_built [expr { ![info exists ::env(FLAT_IDEAL_CLOCKS)] || !$::env(FLAT_IDEAL_CLOCKS) }]
+if { $level eq "top" } {
+  read_sdc $::env(TOP_SDC)
+} else {
+  read_sdc $::env(CHANNEL_SDC)
+}
+
+# Partition exceptions, once per instance
+# The top's SDC sees each partition through its pins only. The partition's own
+# clock crossing bounds and false paths are applied again here on every
+# instance, with the instance's link clock and link reset.
+if { $level eq "top" } {
+  set source [open $::env(CHANNEL_SDC)]
+  set exceptions {}
+  while { [gets $source line] >= 0 } {
+    if { [regexp {^\s*set_(max_delay|false_path)\y} $line] } {
+      lappend exceptions $line
+    }
+  }
+  close $source
+  if { [llength $exceptions] == 0 } {
+    error "flat_design.tcl: no exceptions in $::env(CHANNEL_SDC)"
+  }
+  foreach partition $partitions {
+    set k [string index $partition end]
+    foreach line $exceptions {
+      set mapped [string map [list {get_clocks rxclk]} "get_clocks rxclk$k\]" \
+        {get_ports rx_rst_n]} "get_ports rx${k}_rst_n\]"] $line]
+      regsub -all {([ \{])\*u_} $mapped "\\1$partition/*u_" mapped
+      foreach query [regexp -all -inline {\[get_\w+ [^\]]+\]} $mapped] {
+        if { [string match {\[get_pins *} $query] && ![string match "*$partition/*" $query] } {
+          error "flat_design.tcl: pin query outside $partition in: $mapped"
+        }
+        if { [llength [eval [string range $query 1 end-1]]] == 0 } {
+          error "flat_design.tcl: $query matches nothing in: $mapped"
+        }
+      }
+      eval $mapped
+    }
+  }
+}

@@ -1,0 +1,167 @@
+# Flat setup and hold across the hierarchy, partition boundary paths and Gray pointer buses
+
+source [file join [file dirname [info script]] flat_design.tcl]
+
+set out $::env(FLAT_OUT)
+set name "${mode}_$corner"
+set summary [open [file join $out summary_$name.txt] w]
+
+proc ps { seconds } {
+  return [format "%.1f" [expr { $seconds * 1e12 }]]
+}
+
+# Worst slack of a set of path ends, with the group or endpoint it came from
+proc worst { ends } {
+  set found {}
+  foreach end $ends {
+    if { [$end is_unconstrained] } {
+      continue
+    }
+    set slack [$end slack]
+    if { $found eq "" || $slack < [lindex $found 0] } {
+      set found [list $slack [get_full_name [$end pin]]]
+    }
+  }
+  return $found
+}
+
+# Setup and hold by path group
+report_checks -path_delay max -group_path_count 20 -format end > [file join $out setup_$name.rpt]
+report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
+  -fields {fanout capacitance slew} >> [file join $out setup_$name.rpt]
+report_checks -path_delay min -group_path_count 20 -format end > [file join $out hold_$name.rpt]
+report_checks -path_delay min -group_path_count 1 -format full_clock_expanded \
+  -fields {fanout capacitance slew} >> [file join $out hold_$name.rpt]
+
+set worst_setup {}
+set worst_hold {}
+puts $summary [format "%-14s %12s %12s  %s" group setup_ps hold_ps "worst setup endpoint"]
+foreach group [sta::path_group_names] {
+  if { $group eq "unconstrained" } {
+    continue
+  }
+  set setup [worst [find_timing_paths -path_delay max -path_group $group -group_path_count 1]]
+  set hold [worst [find_timing_paths -path_delay min -path_group $group -group_path_count 1]]
+  if { $setup eq "" && $hold eq "" } {
+    continue
+  }
+  set setup_text [expr { $setup eq "" ? "-" : [ps [lindex $setup 0]] }]
+  set hold_text [expr { $hold eq "" ? "-" : [ps [lindex $hold 0]] }]
+  puts $summary [format "%-14s %12s %12s  %s" $group $setup_text $hold_text [lindex $setup 1]]
+  if { $setup ne "" && ($worst_setup eq "" || [lindex $setup 0] < [lindex $worst_setup 0]) } {
+    set worst_setup [list {*}$setup $group]
+  }
+  if { $hold ne "" && ($worst_hold eq "" || [lindex $hold 0] < [lindex $worst_hold 0]) } {
+    set worst_hold [list {*}$hold $group]
+  }
+}
+if { $worst_setup eq "" || $worst_hold eq "" } {
+  error "flat_timing.tcl: no constrained setup or hold path in $name"
+}
+set setup_tns [ps [sta::total_negative_slack_cmd max]]
+set hold_tns [ps [sta::total_negative_slack_cmd min]]
+puts $summary "setup TNS $setup_tns ps, hold TNS $hold_tns ps"
+
+# Partition boundary
+# Paths through the partition pins at the top, through the ports at partition
+# level. Scan enable is held low in func, which leaves the scan inputs without
+# a check, so scan paths are required in shift only.
+set boundaries {
+  rx {rx_data* rx_valid rx_somb rx_rst_n}
+  tx {tx_data* tx_valid tx_sat}
+  pm {pm_read* pm_addr* pm_data*}
+  cfg/stat {cfg_* stat_* align_* core_rst_n}
+  scan {scan_in* scan_out* scan_en scan_mode}
+}
+set boundary_report [file join $out boundary_$name.rpt]
+close [open $boundary_report w]
+set worst_boundary {}
+puts $summary [format "\n%-14s %12s %12s  %s" boundary setup_ps hold_ps "worst setup endpoint"]
+dict for {boundary patterns} $boundaries {
+  if { $level eq "top" } {
+    set points [get_pins -quiet [lmap pattern $patterns { string cat "u_ch*/" $pattern }]]
+  } else {
+    set points [get_ports -quiet $patterns]
+  }
+  if { [llength $points] == 0 } {
+    error "flat_timing.tcl: no $boundary pins"
+  }
+  set setup [worst [find_timing_paths -path_delay max -through $points -group_path_count 1]]
+  set hold [worst [find_timing_paths -path_delay min -through $points -group_path_count 1]]
+  if { $setup eq "" && !($boundary eq "scan" && $mode eq "func") } {
+    error "flat_timing.tcl: no constrained path through the $boundary pins in $name"
+  }
+  set channel [open $boundary_report a]
+  puts $channel "\n==== $boundary, setup"
+  close $channel
+  report_checks -path_delay max -through $points -group_path_count 5 -format full_clock_expanded >> $boundary_report
+  set channel [open $boundary_report a]
+  puts $channel "\n==== $boundary, hold"
+  close $channel
+  report_checks -path_delay min -through $points -group_path_count 5 -format full_clock_expanded >> $boundary_report
+  set setup_text [expr { $setup eq "" ? "-" : [ps [lindex $setup 0]] }]
+  set hold_text [expr { $hold eq "" ? "-" : [ps [lindex $hold 0]] }]
+  puts $summary [format "%-14s %12s %12s  %s" $boundary $setup_text $hold_text [lindex $setup 1]]
+  if { $setup ne "" && ($worst_boundary eq "" || [lindex $setup 0] < [lindex $worst_boundary 0]) } {
+    set worst_boundary [list {*}$setup $boundary]
+  }
+}
+
+# Gray pointer buses
+# Each bit is timed from its source flop's clock pin to the first synchronizer
+# flop's D. The delay leaves the launch clock's latency out, the arrival keeps
+# it, because the spread between bits includes the skew of the source flops.
+set buses {
+  write u_buffer.u_write.wr_ptr_gray u_buffer.u_wr_ptr_sync.sync_first
+  read u_buffer.u_read.rd_ptr_gray u_buffer.u_rd_ptr_sync.sync_first
+}
+if { [info exists ::env(GRAY_BUSES)] } {
+  set buses $::env(GRAY_BUSES)
+}
+set owners [expr { $level eq "top" ? $partitions : {cfr_channel} }]
+set gray [open [file join $out gray_$name.txt] w]
+puts $gray "# level $level mode $mode corner $corner buses [expr { [llength $owners] * [llength $buses] / 3 }]"
+set gray_max 0
+foreach owner $owners {
+  set prefix [expr { $level eq "top" ? "$owner/" : "" }]
+  foreach {bus source target} $buses {
+    set flops {}
+    foreach {role stem} [list source $source target $target] {
+      foreach cell [get_cells -quiet "$prefix$stem*"] {
+        set leaf [get_property $cell name]
+        if { [regexp "^[string map {. \\.} $stem]\\\[(\\d+)\\\]" $leaf -> bit] } {
+          dict set flops $role $bit $cell
+        }
+      }
+    }
+    if { ![dict exists $flops source] || ![dict exists $flops target] } {
+      error "flat_timing.tcl: Gray bus $owner $bus not found ($prefix$source to $prefix$target)"
+    }
+    set bits [lsort -integer [dict keys [dict get $flops source]]]
+    if { $bits ne [lsort -integer [dict keys [dict get $flops target]]] } {
+      error "flat_timing.tcl: Gray bus $owner $bus has source bits {$bits} and synchronizer bits {[lsort -integer [dict keys [dict get $flops target]]]}"
+    }
+    foreach bit $bits {
+      set clock_pin [[dict get $flops source $bit] find_pin CLK]
+      set data_pin [[dict get $flops target $bit] find_pin D]
+      set ends [find_timing_paths -path_delay max -unconstrained -from $clock_pin -to $data_pin]
+      if { [llength $ends] == 0 } {
+        error "flat_timing.tcl: no path from [get_full_name $clock_pin] to [get_full_name $data_pin]"
+      }
+      set launch [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+      set arrival [[[lindex $ends 0] path] arrival]
+      set delay [expr { $arrival - [$launch arrival] }]
+      set gray_max [expr { max($gray_max, $delay) }]
+      puts $gray [format "%s %s %d %.1f %.1f %s %s" $owner $bus $bit [expr { $delay * 1e12 }] \
+        [expr { $arrival * 1e12 }] [get_full_name $clock_pin] [get_full_name $data_pin]]
+    }
+  }
+}
+close $gray
+puts $summary "\nGray pointer buses: worst delay [ps $gray_max] ps"
+close $summary
+
+puts [format "flat %s %s %s: setup %s ps (%s) TNS %s ps, hold %s ps (%s) TNS %s ps, boundary setup %s ps (%s), Gray %s ps" \
+  $level $mode $corner [ps [lindex $worst_setup 0]] [lindex $worst_setup 2] $setup_tns \
+  [ps [lindex $worst_hold 0]] [lindex $worst_hold 2] $hold_tns \
+  [ps [lindex $worst_boundary 0]] [lindex $worst_boundary 2] [ps $gray_max]]
