@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 8
 
-.PHONY: all model cases bench ci ci-function ci-flow signoff views clean
+.PHONY: all model cases bench reset-x ci ci-function ci-flow signoff views clean
 
 all: views
 
@@ -20,6 +20,10 @@ bench:
 	signoff run signoff/cfr_top.toml --only lock,design,bench,coverage
 	signoff run signoff/cfr_channel.toml --only lock,design,bench
 
+# Four-state simulation: no control output unknown after reset
+reset-x:
+	$(PYTHON) scripts/reset_x_check.py
+
 # CI: the function checks and the flow run side by side, then the mutants alone.
 # signoff's mutant run stopped once with a missing proof log while the flow ran
 # beside it, and passed when run alone.
@@ -33,6 +37,7 @@ ci-function:
 	$(PYTHON) model/gen_cases.py --check
 	signoff run signoff/cfr_channel.toml --only lock,design,bench --out build/signoff-ci/channel-bench
 	signoff run signoff/cfr_top.toml --only lock,design,bench,coverage --out build/signoff-ci/top-bench
+	$(PYTHON) scripts/reset_x_check.py
 
 # The partition through global placement with its checks, then the top on its
 # abstract through the floorplan
