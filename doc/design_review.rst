@@ -136,10 +136,13 @@ Second round
      - Disable blocks allocation at once. The detection and scale clock stops
        only when every generator of the stage is idle, and allocation stays
        blocked for 9 cycles after an enable while the detector refills.
-     - ``+test=reload`` (disable two cycles after a peak). A directed case
-       that disables the stage with a peak still in the detector and enables
-       it again is not in the bench yet; the 9-cycle block is in the RTL and
-       the model.
+     - ``+test=reload`` (disable two cycles after a peak), followed in the
+       same run by the re-enable case (``+test=reenable`` runs it alone). In
+       each channel one stage (stage 1 in two channels, stage 2 in the
+       others) is disabled with a peak in its detector, in two of them while a
+       pulse is still running, and is enabled again in traffic. Every output
+       word matches the model, the peak in the refill window is refused and
+       the next one allocated, and the counters and STATUS agree. Passes.
    * - 2
      - With one link down, waiting for all four buffer clears never released
        the good links; not waiting let an open reach a write side that was

@@ -281,6 +281,132 @@ def reload():
     return channels
 
 
+# Each channel disables one stage with a peak in its detector and enables it
+# again in traffic. Cycles count from the top's release register.
+REENABLE_EVENTS = [
+    {"stage": 1, "disable": 1100, "enable": 2200, "running": False},
+    {"stage": 2, "disable": 1300, "enable": 2400, "running": False},
+    {"stage": 1, "disable": 300, "enable": 500, "running": True},
+    {"stage": 2, "disable": 700, "enable": 900, "running": True},
+]
+REENABLE_BUSY_WORDS = 600
+
+
+def stage_start(stage):
+    return model.STAGE1_START if stage == 1 else model.STAGE2_START
+
+
+def reenable_peaks(event):
+    """Directed peaks of one channel, as (name, pair, lane) in the tested stage's frame."""
+    start = stage_start(event["stage"])
+    stalled = event["disable"] - start - 2
+    refilled = event["enable"] - start
+    peaks = [("first", 40, 0), ("stalled", stalled, 1),
+             ("refill", refilled + model.REFILL_CYCLES - 2 - model.PEAK_DECISION, 1),
+             ("open", refilled + model.REFILL_CYCLES + 1 - model.PEAK_DECISION, 0)]
+    if event["running"]:
+        peaks.append(("running", stalled - 6, 0))
+
+    # background peaks, clear of the directed ones
+    for pair in range(100, refilled + 40, 150):
+        if all(abs(pair - other) > 40 for _name, other, _lane in peaks):
+            peaks.append(("background", pair, pair & 1))
+    return peaks
+
+
+def reenable_timeline(event, disable_shift=0, enable_shift=0):
+    bit = 1 << (event["stage"] - 1)
+    off = event["disable"] + disable_shift
+    on = event["enable"] + enable_shift
+    return lambda cycle: 3 & ~bit if off <= cycle < on else 3
+
+
+def reenable():
+    events_end = max(event["enable"] for event in REENABLE_EVENTS) + 60
+    channels = []
+    for k, event in enumerate(REENABLE_EVENTS):
+        rng = random.Random(7000 + k)
+        threshold = 14000
+        quiet = band_noise(rng, 2 * events_end, threshold // 9)
+        amplitude = 21000 if event["stage"] == 1 else 20000
+        for number, (_name, pair, lane) in enumerate(reenable_peaks(event)):
+            angle = 0.7 * k + 1.3 * number
+            centre = 2 * pair + lane
+            for offset, share in ((-2, 0.3), (-1, 0.7), (0, 1.0), (1, 0.7), (2, 0.3)):
+                quiet[centre + offset] = (round(amplitude * share * math.cos(angle)),
+                                          round(amplitude * share * math.sin(angle)))
+        busy = band_noise(rng, 2 * REENABLE_BUSY_WORDS, threshold // 2)
+
+        # In the stage 2 channels, stage 1 stays enabled with its threshold above the directed peaks.
+        if event["stage"] == 1:
+            cfg = config(threshold, threshold - threshold // 25, k % 4, (k + 1) % 4, threshold + threshold // 10)
+        else:
+            cfg = config(24000, threshold, (k + 2) % 4, k % 4, threshold + threshold // 10)
+        channels.append({"words": to_words(with_tail(quiet + busy)), "config": cfg,
+                         "enable": reenable_timeline(event)})
+    return channels
+
+
+def check_reenable(channels, results, memories_for):
+    notes = []
+    for k, (channel, result, event) in enumerate(zip(channels, results, REENABLE_EVENTS)):
+        stage = event["stage"]
+        start = stage_start(stage)
+        stage_result = (result.stage1, result.stage2)[stage - 1]
+        decided = {peak >> 1: (peak >> 1) + model.PEAK_DECISION + start for peak in stage_result.candidates}
+        allocated = {pulse.pair for pulse in stage_result.pulses}
+        named = {name: pair for name, pair, _lane in reenable_peaks(event)}
+
+        # the stalled peak is in the detector when the disable is seen, and is never allocated
+        stalled = named["stalled"]
+        position = event["disable"] - start - stalled
+        assert stalled in decided and stalled not in allocated and 1 <= position <= 3, f"reenable ch{k}: stalled peak"
+
+        # a peak decided inside the refill window is refused, the next one is allocated
+        refill = named["refill"]
+        opened = named["open"]
+        assert event["enable"] <= decided[refill] < event["enable"] + model.REFILL_CYCLES and refill not in allocated, \
+            f"reenable ch{k}: no peak refused in the refill window"
+        assert decided[opened] >= event["enable"] + model.REFILL_CYCLES and opened in allocated, \
+            f"reenable ch{k}: no peak allocated after the refill window"
+        near = [pair for pair, cycle in decided.items()
+                if abs(cycle - event["disable"]) <= 3 or event["enable"] - 4 <= cycle <= event["enable"] + 14]
+        assert sorted(near) == sorted((stalled, refill, opened)), f"reenable ch{k}: other peaks near an event"
+        assert named["first"] in allocated, f"reenable ch{k}: first peak not allocated"
+
+        # a pulse still running at the disable, so that the stalled peak would be a drop
+        if event["running"]:
+            running = [pulse for pulse in stage_result.pulses if pulse.pair == named["running"]]
+            busy_from = running[0].decision_cycle + start if running else None
+            assert busy_from is not None and event["disable"] - model.BUSY_CYCLES <= busy_from < event["disable"], \
+                f"reenable ch{k}: no pulse running at the disable"
+            late = reenable_timeline(event, disable_shift=model.PEAK_DECISION - position + 1)
+            counted = model.run_channel(channel["words"], channel["config"], memories_for(k), enable=late)
+            assert (counted.stage1, counted.stage2)[stage - 1].drops == stage_result.drops + 1, \
+                f"reenable ch{k}: the stalled peak would not be dropped"
+        static = model.run_channel(channel["words"], channel["config"], memories_for(k))
+        assert static.expected() != result.expected(), f"reenable ch{k}: the disable changes no output"
+
+        # without the refill block the output would differ
+        early = reenable_timeline(event, enable_shift=-model.REFILL_CYCLES)
+        unblocked = model.run_channel(channel["words"], channel["config"], memories_for(k), enable=early)
+        assert unblocked.expected() != result.expected(), f"reenable ch{k}: the refill block changes no output"
+
+        # one cycle either way on each event gives the same output and counters
+        for disable_shift in (-1, 0, 1):
+            for enable_shift in (-1, 0, 1):
+                timeline = reenable_timeline(event, disable_shift, enable_shift)
+                again = model.run_channel(channel["words"], channel["config"], memories_for(k), enable=timeline)
+                assert (again.expected(), again.drops, again.clip_total) == \
+                    (result.expected(), result.drops, result.clip_total), \
+                    f"reenable ch{k}: disable {disable_shift:+d}, enable {enable_shift:+d} differs"
+        notes.append(f"reenable ch{k} stage {stage}: peak of pair {stalled} at c{position} when disabled in cycle"
+                     f" {event['disable']}, enabled in cycle {event['enable']}, peak decided in cycle"
+                     f" {decided[refill]} refused, in cycle {decided[opened]} allocated"
+                     + (", pulse running at the disable" if event["running"] else ""))
+    return notes
+
+
 def spike_train(rng, threshold):
     """Peaks 1 to 20 pairs apart for every pair of lanes, then trains 17 and 18 pairs apart."""
     samples = []
@@ -352,12 +478,22 @@ def write_lines(name, lines, header=HEADER):
             handle.write(line + "\n")
 
 
+def write_reenable_events():
+    lines = []
+    for event in REENABLE_EVENTS:
+        lines += [f"{value:08x}" for value in (1 << (event["stage"] - 1), event["disable"], event["enable"])]
+    write_lines("reenable_events.hex", lines,
+                header=HEADER + "\n// per channel: stage bit, then the cycles from the top's release register in"
+                                " which the stage sees its enable fall and rise")
+
+
 def run_case(name, channels, memories_for):
     results = []
     cfg_lines = []
     for k, channel in enumerate(channels):
         result = model.run_channel(channel["words"], channel["config"], memories_for(k),
-                                   count=channel.get("count"), tail=channel.get("tail"))
+                                   enable=channel.get("enable"), count=channel.get("count"),
+                                   tail=channel.get("tail"))
         words_in = channel["words"][:len(result.words)]
         write_lines(f"{name}_ch{k}_in.hex", (f"{word:016x}" for word in words_in))
         write_lines(f"{name}_ch{k}_exp.hex", (f"{value:017x}" for value in result.expected()))
@@ -445,6 +581,7 @@ def main():
             ("boundary", boundary, good_memories),
             ("low_level", low_level, good_memories),
             ("reload", reload, good_memories),
+            ("reenable", reenable, good_memories),
             ("errors", errors, good_memories),
             ("errors_bad", errors, bad_memories),
             ("saturation", saturation, good_memories)):
@@ -454,6 +591,9 @@ def main():
         listing.append(f"{name} {len(results[0].words)}")
         if name == "reload":
             notes += check_reload(channels, results, memories_for)
+        if name == "reenable":
+            notes += check_reenable(channels, results, memories_for)
+            write_reenable_events()
         if name == "saturation":
             assert all(r.stage1.saturations + r.stage2.saturations > 0 and r.clip_total > 0 for r in results)
         if name == "errors":

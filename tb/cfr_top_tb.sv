@@ -285,6 +285,12 @@ module cfr_top_tb;
   endtask
 
   // Register clock edges fall on odd picoseconds, so they never meet a core clock edge.
+  // A stretch (an even number of picoseconds) lengthens the low phase before
+  // stretch_edge and delays that edge and every later one.
+  longint stretch_edge = -1;
+  longint stretch_ps = 0;
+  longint register_shift = 0;
+
   task automatic register_clock();
     wait_ps(1);
     forever begin
@@ -292,12 +298,20 @@ module cfr_top_tb;
       wait_ps(REG_PERIOD / 2);
       regclk = 1'b0;
       wait_ps(REG_PERIOD / 2);
+      if (reg_edge + 1 == stretch_edge) begin
+        wait_ps(stretch_ps);
+        register_shift = register_shift + stretch_ps;
+        stretch_edge = -1;
+      end
       reg_edge = reg_edge + 1;
     end
   endtask
 
   function automatic longint reg_edge_time(longint edge_number);
-    return 1 + longint'(REG_PERIOD) * edge_number;
+    longint shift;
+    shift = register_shift;
+    if (stretch_edge >= 0 && edge_number >= stretch_edge) shift = shift + stretch_ps;
+    return 1 + longint'(REG_PERIOD) * edge_number + shift;
   endfunction
 
   // link
@@ -1939,7 +1953,8 @@ module cfr_top_tb;
   endtask
 
   // reload: stage 1 of ch2 disabled two cycles after a peak is allocated, reloaded and
-  // enabled again in the quiet stretch; its pulse must still run to its end
+  // enabled again in the quiet stretch; its pulse must still run to its end. The run
+  // goes on with the re-enable case, because the bench is held to twelve runs.
   task automatic test_reload();
     int channel;
     int peak;
@@ -2001,6 +2016,131 @@ module cfr_top_tb;
                       "reloaded pulse word");
       expect_register(pulse_address(channel * ngen + i, 16 * unused + 3), {11'h0, pattern(i, 3)}, "reloaded pulse word");
     end
+    reenable_case();
+    print_alignment_figures();
+  endtask
+
+  // reenable: each channel disables one stage while a peak is in its detector and
+  // enables it again in traffic, in the cycles that the case gives
+  int reenable_stage [4];
+  longint reenable_disable [4];
+  longint reenable_enable [4];
+
+  // The write is raised on a register clock edge after a stretched low phase, so
+  // that it takes effect in the given core cycle. The effect is calibrated on the
+  // last arm, as for the reload, and the ENABLE path may be a cycle shorter or longer.
+  // The case is built to give the same output with each event a cycle early or late.
+  task automatic timed_enable_write(int k, int value, longint cycle);
+    longint wanted;
+    longint edge_number;
+    wanted = (cycle - write_effect) * core_period + core_period / 3 - REG_PERIOD;
+    if (modulo(wanted, 2) == 0) wanted = wanted + 1;
+    edge_number = reg_edge + 2;
+    if (reg_edge_time(edge_number) > wanted)
+      fatal($sformatf("ch%0d ENABLE write for cycle %0d can no longer be placed", k, cycle));
+    while (reg_edge_time(edge_number + 1) <= wanted) edge_number = edge_number + 1;
+    stretch_ps = wanted - reg_edge_time(edge_number);
+    stretch_edge = edge_number;
+    register_write(channel_address(k, ENABLE), 32'(value), edge_number);
+    enable_state[k] = value;
+    if (effect_cycle(edge_number) != cycle)
+      report($sformatf("ch%0d ENABLE write placed for cycle %0d, not %0d", k, effect_cycle(edge_number), cycle));
+  endtask
+
+  task automatic load_reenable_events();
+    int count;
+    read_words({case_folder, "/reenable_events.hex"}, count);
+    if (count != 3 * channels) fatal($sformatf("reenable_events.hex has %0d values, expected %0d", count, 3 * channels));
+    for (int k = 0; k < channels; k++) begin
+      reenable_stage[k] = int'(load_buffer[3 * k][31:0]);
+      reenable_disable[k] = longint'(load_buffer[3 * k + 1][31:0]);
+      reenable_enable[k] = longint'(load_buffer[3 * k + 2][31:0]);
+      if (reenable_stage[k] < 1 || reenable_stage[k] > 2 || reenable_enable[k] <= reenable_disable[k])
+        fatal($sformatf("reenable_events.hex: ch%0d stage bit %0d, cycles %0d and %0d", k, reenable_stage[k],
+                        reenable_disable[k], reenable_enable[k]));
+    end
+  endtask
+
+  // A disabled stage's pulse memory is served, and no access is refused.
+  task automatic check_disabled_stages(longint release_cycle);
+    for (int k = 0; k < channels; k++) begin
+      int generator;
+      int word;
+      if (core_cycle < release_cycle + reenable_disable[k]) continue;
+      if (core_cycle >= release_cycle + reenable_enable[k]) continue;
+      generator = k * ngen + (reenable_stage[k] == 1 ? 0 : stage1_generators());
+      word = 16 * case_config[k][reenable_stage[k] + 1];
+      expect_register(channel_address(k, ENABLE), 32'(case_config[k][5] & ~reenable_stage[k]),
+                      $sformatf("ch%0d ENABLE while disabled", k));
+      expect_register(pulse_address(generator, word), {11'h0, pulse_good[word]},
+                      $sformatf("ch%0d pulse memory %0d read while its stage is disabled", k, generator));
+      expect_status(k, RUNNING);
+      $display("ch%0d: ENABLE, pulse memory %0d and STATUS read with stage %0d disabled", k, generator,
+               reenable_stage[k]);
+    end
+  endtask
+
+  task automatic reenable_case();
+    longint release_cycle;
+    longint cycles [8];
+    int order [8];
+    int events;
+    load_case("reenable");
+    load_reenable_events();
+    use_case_links(LINK_STREAM);
+    set_skews(random_below(7), random_below(7), random_below(7), random_below(7));
+    random_phases();
+    arm_alignment(1'b1);
+    calibrate_write_effect();
+    for (int k = 0; k < channels; k++) if (enable_state[k] != 0) write_enable(k, 0);
+    write_case_pulses(0);
+    configure_case();
+    plan_sysref();
+    allow_starts(4'hf);
+    finish_alignment(4'hf);
+    release_cycle = planned_sysref + release_delay;
+
+    // writes in time order, even index disable, odd index enable
+    events = 2 * channels;
+    for (int j = 0; j < events; j++) begin
+      int k;
+      k = j / 2;
+      cycles[j] = j % 2 == 0 ? reenable_disable[k] : reenable_enable[k];
+      order[j] = j;
+      for (int i = j; i > 0 && cycles[order[i]] < cycles[order[i - 1]]; i--) begin
+        int swap;
+        swap = order[i];
+        order[i] = order[i - 1];
+        order[i - 1] = swap;
+      end
+    end
+    for (int j = 0; j < events; j++) begin
+      int k;
+      int value;
+      k = order[j] / 2;
+      value = case_config[k][5];
+      if (order[j] % 2 == 0) value = value & ~reenable_stage[k];
+      timed_enable_write(k, value, release_cycle + cycles[order[j]]);
+      if (order[j] % 2 == 0) $display("ch%0d stage %0d disabled in cycle %0d after the release", k, reenable_stage[k],
+                                      cycles[order[j]]);
+      else $display("ch%0d stage %0d enabled in cycle %0d after the release", k, reenable_stage[k], cycles[order[j]]);
+      if (j + 1 < events && cycles[order[j + 1]] - cycles[order[j]] > 700) check_disabled_stages(release_cycle);
+    end
+
+    wait_case_end();
+    check_counters();
+    expect_all_status(RUNNING);
+    for (int k = 0; k < channels; k++)
+      expect_register(channel_address(k, ENABLE), 32'(case_config[k][5]), $sformatf("ch%0d ENABLE", k));
+  endtask
+
+  task automatic test_reenable();
+    start_run();
+    use_transparent_links();
+    random_phases();
+    align_all();
+    wait_words(4'hf, 32);
+    reenable_case();
     print_alignment_figures();
   endtask
 
@@ -2281,6 +2421,7 @@ module cfr_top_tb;
       "arm_phase": test_arm_phase();
       "registers": test_registers();
       "reload": test_reload();
+      "reenable": test_reenable();
       "errors": test_errors();
       "boundary": test_boundary();
       default: fatal($sformatf("unknown test %s", test_name));
