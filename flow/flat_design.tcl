@@ -85,7 +85,7 @@ if { $level eq "top" } {
 
 # Every driver with a load must be annotated. A driver without loads has no net
 # in the extraction, so it is listed and passed.
-set annotation [file join $::env(FLAT_OUT) annotation.rpt]
+set annotation [file join $::env(FLAT_OUT) annotation_${mode}_$corner.rpt]
 report_parasitic_annotation -report_unannotated > $annotation
 set stream [open $annotation]
 set annotation_text [read $stream]
@@ -104,15 +104,15 @@ foreach line [split $annotation_text "\n"] {
   if { $pin eq "NULL" } {
     error "flat_design.tcl: unannotated driver $name not found"
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if { [llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1 } {
+  set net [$pin net]
+  if { $net eq "NULL" || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] <= 1 } {
     lappend loadless $name
   } else {
     lappend unannotated $name
   }
 }
 if { [llength $loadless] } {
-  puts "flat_design.tcl: [llength $loadless] unannotated drivers without loads: [join $loadless { }]"
+  puts "flat_design.tcl: [llength $loadless] unannotated drivers without loads (listed in $annotation)"
 }
 if { [llength $unannotated] } {
   error "flat_design.tcl: [llength $unannotated] unannotated drivers with loads:\n  [join [lrange $unannotated 0 19] "\n  "]"

@@ -5,9 +5,17 @@ source [file join [file dirname [info script]] flat_design.tcl]
 set out $::env(FLAT_OUT)
 set name "${mode}_$corner"
 set summary [open [file join $out summary_$name.txt] w]
+set failures {}
 
 proc ps { seconds } {
   return [format "%.1f" [expr { $seconds * 1e12 }]]
+}
+
+proc figure { found } {
+  if { $found eq "" } {
+    return "none"
+  }
+  return "[ps [lindex $found 0]] ps ([lindex $found 2])"
 }
 
 # Worst slack of a set of path ends, with the group or endpoint it came from
@@ -40,8 +48,8 @@ foreach group [sta::path_group_names] {
   if { $group eq "unconstrained" } {
     continue
   }
-  set setup [worst [find_timing_paths -path_delay max -path_group $group -group_path_count 1]]
-  set hold [worst [find_timing_paths -path_delay min -path_group $group -group_path_count 1]]
+  set setup [worst [find_timing_paths -path_delay max -path_group [list $group] -group_path_count 1]]
+  set hold [worst [find_timing_paths -path_delay min -path_group [list $group] -group_path_count 1]]
   if { $setup eq "" && $hold eq "" } {
     continue
   }
@@ -56,11 +64,19 @@ foreach group [sta::path_group_names] {
   }
 }
 if { $worst_setup eq "" || $worst_hold eq "" } {
-  error "flat_timing.tcl: no constrained setup or hold path in $name"
+  lappend failures "no constrained setup or hold path"
 }
 set setup_tns [ps [sta::total_negative_slack_cmd max]]
 set hold_tns [ps [sta::total_negative_slack_cmd min]]
 puts $summary "setup TNS $setup_tns ps, hold TNS $hold_tns ps"
+
+# Unconstrained endpoints, listed for review
+check_setup -verbose -unconstrained_endpoints > [file join $out unconstrained_$name.rpt]
+set stream [open [file join $out unconstrained_$name.rpt]]
+set unconstrained 0
+regexp {There (?:is|are) (\d+) unconstrained endpoints?} [read $stream] -> unconstrained
+close $stream
+puts $summary "unconstrained endpoints: $unconstrained"
 
 # Partition boundary
 # Paths through the partition pins at the top, through the ports at partition
@@ -84,12 +100,13 @@ dict for {boundary patterns} $boundaries {
     set points [get_ports -quiet $patterns]
   }
   if { [llength $points] == 0 } {
-    error "flat_timing.tcl: no $boundary pins"
+    lappend failures "no $boundary pins"
+    continue
   }
   set setup [worst [find_timing_paths -path_delay max -through $points -group_path_count 1]]
   set hold [worst [find_timing_paths -path_delay min -through $points -group_path_count 1]]
   if { $setup eq "" && !($boundary eq "scan" && $mode eq "func") } {
-    error "flat_timing.tcl: no constrained path through the $boundary pins in $name"
+    lappend failures "no constrained path through the $boundary pins"
   }
   set channel [open $boundary_report a]
   puts $channel "\n==== $boundary, setup"
@@ -111,6 +128,8 @@ dict for {boundary patterns} $boundaries {
 # Each bit is timed from its source flop's clock pin to the first synchronizer
 # flop's D. The delay leaves the launch clock's latency out, the arrival keeps
 # it, because the spread between bits includes the skew of the source flops.
+# An ideal clock's pin arrival holds the unbuffered net's delay, which the
+# data path does not start from, so it counts as zero.
 set buses {
   write u_buffer.u_write.wr_ptr_gray u_buffer.u_wr_ptr_sync.sync_first
   read u_buffer.u_read.rd_ptr_gray u_buffer.u_rd_ptr_sync.sync_first
@@ -135,22 +154,28 @@ foreach owner $owners {
       }
     }
     if { ![dict exists $flops source] || ![dict exists $flops target] } {
-      error "flat_timing.tcl: Gray bus $owner $bus not found ($prefix$source to $prefix$target)"
+      lappend failures "Gray bus $owner $bus not found ($prefix$source to $prefix$target)"
+      continue
     }
     set bits [lsort -integer [dict keys [dict get $flops source]]]
     if { $bits ne [lsort -integer [dict keys [dict get $flops target]]] } {
-      error "flat_timing.tcl: Gray bus $owner $bus has source bits {$bits} and synchronizer bits {[lsort -integer [dict keys [dict get $flops target]]]}"
+      lappend failures "Gray bus $owner $bus has source bits {$bits} and synchronizer bits {[lsort -integer [dict keys [dict get $flops target]]]}"
+      continue
     }
     foreach bit $bits {
       set clock_pin [[dict get $flops source $bit] find_pin CLK]
       set data_pin [[dict get $flops target $bit] find_pin D]
       set ends [find_timing_paths -path_delay max -unconstrained -from $clock_pin -to $data_pin]
       if { [llength $ends] == 0 } {
-        error "flat_timing.tcl: no path from [get_full_name $clock_pin] to [get_full_name $data_pin]"
+        lappend failures "no path from [get_full_name $clock_pin] to [get_full_name $data_pin]"
+        continue
       }
-      set launch [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
       set arrival [[[lindex $ends 0] path] arrival]
-      set delay [expr { $arrival - [$launch arrival] }]
+      set launch 0
+      if { $::clock_tree_built } {
+        set launch [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max] arrival]
+      }
+      set delay [expr { $arrival - $launch }]
       set gray_max [expr { max($gray_max, $delay) }]
       puts $gray [format "%s %s %d %.1f %.1f %s %s" $owner $bus $bit [expr { $delay * 1e12 }] \
         [expr { $arrival * 1e12 }] [get_full_name $clock_pin] [get_full_name $data_pin]]
@@ -159,9 +184,19 @@ foreach owner $owners {
 }
 close $gray
 puts $summary "\nGray pointer buses: worst delay [ps $gray_max] ps"
+foreach failure $failures {
+  puts $summary "FAIL $failure"
+}
 close $summary
 
-puts [format "flat %s %s %s: setup %s ps (%s) TNS %s ps, hold %s ps (%s) TNS %s ps, boundary setup %s ps (%s), Gray %s ps" \
-  $level $mode $corner [ps [lindex $worst_setup 0]] [lindex $worst_setup 2] $setup_tns \
-  [ps [lindex $worst_hold 0]] [lindex $worst_hold 2] $hold_tns \
-  [ps [lindex $worst_boundary 0]] [lindex $worst_boundary 2] [ps $gray_max]]
+set line [format "flat %s %s %s: setup %s TNS %s ps, hold %s TNS %s ps, boundary setup %s, Gray %s ps" \
+  $level $mode $corner [figure $worst_setup] $setup_tns [figure $worst_hold] $hold_tns \
+  [figure $worst_boundary] [ps $gray_max]]
+if { [llength $failures] } {
+  foreach failure $failures {
+    puts "flat_timing.tcl: $failure"
+  }
+  puts "$line, FAIL"
+  exit 1
+}
+puts $line

@@ -1,12 +1,16 @@
 # Netlist and estimated SPEF of a placed database, for flat timing before routing
 
+read_db $::env(VIEW_ODB)
+
 # Liberty only sets the units and pin directions here, so the slow corner serves both corners
 set platform $::env(PLATFORM_DIR)
 foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,SL,R}VT_SS_nldm_2\[12\]*.lib*]] {
   read_liberty $lib
 }
-read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
-read_db $::env(VIEW_ODB)
+if { [[ord::get_db] findMaster fakeram7_64x21] ne "NULL" } {
+  read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
+}
+
 source $platform/setRC.tcl
 estimate_parasitics -placement -spef_file $::env(VIEW_SPEF)
 

@@ -20,15 +20,20 @@ CHANNEL_VIEW_FILES = $(CHANNEL_VIEWS)/cfr_channel.lef \
 
 top-abstract: $(CHANNEL_VIEW_FILES)
 
-$(CHANNEL_VIEW_FILES) &: $(CHANNEL_ODB) flow/cfr_top/abstract.tcl flow/constraints/cfr_channel.sdc
-	mkdir -p $(CHANNEL_VIEWS)
-	cp $(CHANNEL_ODB) $(CHANNEL_VIEWS)/cfr_channel_placed.odb
+# One session a corner (flow/views.tcl)
+define write_views
 	for corner in slow typical fast; do \
-	  VIEW_CORNER=$$corner VIEW_STAGE=$(CHANNEL_VIEW_STAGE) CHANNEL_ODB=$(CHANNEL_VIEWS)/cfr_channel_placed.odb CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
-	  CHANNEL_SDC=$(CURDIR)/flow/constraints/cfr_channel.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit flow/cfr_top/abstract.tcl \
-	    > $(CHANNEL_VIEWS)/abstract_$$corner.log 2>&1 || { tail -20 $(CHANNEL_VIEWS)/abstract_$$corner.log; exit 1; }; \
+	  VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_STAGE=$(4) VIEW_OUT=$(5) VIEW_MACRO_LIBS="$(6)" \
+	  VIEW_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/views.tcl \
+	    > $(5)/views_$$corner.log 2>&1 || { tail -20 $(5)/views_$$corner.log; exit 1; }; \
 	done
+endef
+
+$(CHANNEL_VIEW_FILES) &: $(CHANNEL_ODB) flow/views.tcl flow/constraints/cfr_channel.sdc
+	mkdir -p $(CHANNEL_VIEWS)
+	cp $(CHANNEL_ODB) $(CHANNEL_VIEWS)/cfr_channel_source.odb
+	$(call write_views,cfr_channel,$(CHANNEL_VIEWS)/cfr_channel_source.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,$(CHANNEL_VIEW_STAGE),$(CHANNEL_VIEWS),)
 
 top-synth: top-abstract
 	$(TOP_FLOW) synth

@@ -25,6 +25,7 @@ name = "fakeram7_64x21"
 [[macro]]
 name = "cfr_channel"
 lef = "build/topflow/channel_views/cfr_channel.lef"
+gds = "build/chflow/results/asap7/cfr_channel/base/6_final.gds"
 lib = { slow = "build/topflow/channel_views/cfr_channel_slow.lib", typical = "build/topflow/channel_views/cfr_channel_typical.lib", fast = "build/topflow/channel_views/cfr_channel_fast.lib" }
 
 # Register bridge

@@ -69,6 +69,16 @@ module cfr_top_tb;
   logic [9:0] scan_in = 10'h0;
   wire [9:0] scan_out;
 
+  // Random scan data in every functional run. With scan_en low each scan flop
+  // takes D, so this must change nothing; the func constraints rely on it.
+  logic [31:0] scan_pattern = 32'h5ca7_0001;
+  always @(negedge coreclk) begin
+    if (!scan_en) begin
+      scan_pattern <= {scan_pattern[30:0], scan_pattern[31] ^ scan_pattern[21] ^ scan_pattern[1] ^ scan_pattern[0]};
+      scan_in <= scan_pattern[9:0];
+    end
+  end
+
   cfr_top dut (
     .rxclk0(rxclk[0]),
     .rx0_rst_n(rx_rst_n[0]),

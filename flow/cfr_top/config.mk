@@ -8,6 +8,7 @@ TOP_SCRIPTS := $(PROJECT_ROOT)/flow/cfr_top
 
 # Partition views, written by make top-abstract
 CHANNEL_VIEWS ?= $(PROJECT_ROOT)/build/topflow/channel_views
+CHANNEL_GDS ?= $(PROJECT_ROOT)/build/chflow/results/asap7/cfr_channel/base/6_final.gds
 SRAM = fakeram7_64x21
 
 # Synthesis
@@ -53,6 +54,10 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/post_gpl.tcl
+
+# GDS: the partition's own layout goes in; the pulse SRAMs have only an abstract
+export ADDITIONAL_GDS = $(CHANNEL_GDS)
+export GDS_ALLOW_EMPTY = fakeram7.*
 
 # Clock tree. The partitions' views carry their insertion delay, so the tree
 # builder starts each partition's clock pin early by it. The SRAMs leave the

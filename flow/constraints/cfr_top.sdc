@@ -117,6 +117,14 @@ set_input_delay {*}$reg -max $reg_outside [get_ports {scan_in[9]}]
 set_input_delay {*}$reg -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$reg -max $reg_outside [get_ports {scan_out[9]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[9]}]
+# In func, scan_en is held at 0, so every scan flop takes D and the chain
+# carries nothing the design reads; scan_out is sampled only while shifting.
+# The testbench drives scan_in at random through every functional run.
+if {$mode eq "func"} {
+  set_false_path -from [get_ports {scan_in[*]}]
+  set_false_path -to [get_ports {scan_out[*]}]
+  set_false_path -to [get_pins {u_ch*/scan_in[*]}]
+}
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $core_outside $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls

@@ -1,0 +1,62 @@
+# Timing view, abstract, SPEF and SDC of one level at one corner
+#
+# Each corner runs in a session of its own. With several corners loaded, every
+# view would get the slow corner's clock-to-output and hide hold misses above.
+
+set name $::env(VIEW_NAME)
+set corner $::env(VIEW_CORNER)
+set out $::env(VIEW_OUT)
+set stage $::env(VIEW_STAGE)
+if {$stage ni {placed cts routed}} {
+  error "views.tcl: unknown stage $stage"
+}
+set process [dict get {slow SS typical TT fast FF} $corner]
+set platform $::env(PLATFORM_DIR)
+file mkdir $out
+
+# Libraries of the corner: cells of every flavour, then the macros' views
+foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_{L,SL,R}VT_${process}_nldm_2\[12\]*.lib*]] {
+  read_liberty $lib
+}
+if {[info exists ::env(VIEW_MACRO_LIBS)]} {
+  foreach lib $::env(VIEW_MACRO_LIBS) {
+    read_liberty [string map [list CORNER $corner] $lib]
+  }
+}
+read_db $::env(VIEW_ODB)
+
+# The level's SDC without its driving cells. write_timing_model would count the
+# clock port's driver into every arc, and the level above drives the pins with
+# its own cells.
+set source [open $::env(VIEW_SDC)]
+set sdc [file join $out ${name}_views.sdc]
+set copy [open $sdc w]
+while {[gets $source line] >= 0} {
+  if {![regexp {^\s*set_driving_cell\y} $line]} {
+    puts $copy $line
+  }
+}
+close $source
+close $copy
+if {$stage ne "placed"} {
+  set ::clock_tree_built 1
+}
+set ::env(SDC_MODE) func
+read_sdc $sdc
+
+source $platform/setRC.tcl
+if {$stage eq "routed"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name ${name}_$corner [file join $out ${name}_$corner.lib]
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $out $name.lef]
+  if {$stage eq "routed"} {
+    write_spef [file join $out $name.spef]
+  }
+}
