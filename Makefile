@@ -49,3 +49,36 @@ ci-flow:
 
 include flow/channel.mk
 include flow/top.mk
+
+# Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
+# SPEF and each mode's SDC
+VIEWS_DIR = $(CURDIR)/build/views
+TOP_MACRO_LIBS = $(CHANNEL_VIEWS)/cfr_channel_CORNER.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x21.lib
+
+views: top-final
+	$(MAKE) views-only
+
+.PHONY: views-only
+views-only:
+	mkdir -p $(VIEWS_DIR)/cfr_channel $(VIEWS_DIR)/cfr_top
+	cp $(CHANNEL_RESULTS)/6_final.gds $(VIEWS_DIR)/cfr_channel/cfr_channel.gds
+	cp $(CHANNEL_RESULTS)/6_final.v $(VIEWS_DIR)/cfr_channel/cfr_channel.v
+	$(call write_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,routed,$(VIEWS_DIR)/cfr_channel,)
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_DIR)/cfr_top/cfr_top.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS_DIR)/cfr_top/cfr_top.v
+	$(call write_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,routed,$(VIEWS_DIR)/cfr_top,$(TOP_MACRO_LIBS))
+	for level in cfr_channel cfr_top; do \
+	  if [ $$level = cfr_top ]; then odb=$(TOP_RESULTS)/6_final.odb; libs="$(TOP_MACRO_LIBS)"; \
+	  else odb=$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb; libs=; fi; \
+	  for mode in func shift; do \
+	    SDC_MODE=$$mode VIEW_ODB=$$odb VIEW_SDC=$(CURDIR)/flow/constraints/$$level.sdc VIEW_MACRO_LIBS="$$libs" \
+	    VIEW_OUT=$(VIEWS_DIR)/$$level/$${level}_$$mode.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -no_splash -exit $(CURDIR)/flow/write_sdc.tcl > $(VIEWS_DIR)/$$level/sdc_$$mode.log 2>&1 \
+	      || { tail -20 $(VIEWS_DIR)/$$level/sdc_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	for level in cfr_channel cfr_top; do \
+	  for view in $$level.gds $$level.v $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib $$level.spef $${level}_func.sdc $${level}_shift.sdc; do \
+	    test -s $(VIEWS_DIR)/$$level/$$view || { echo "views: $$level/$$view missing"; exit 1; }; \
+	  done; \
+	done

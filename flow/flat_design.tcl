@@ -130,13 +130,22 @@ if { $level eq "top" } {
 # Partition exceptions, once per instance
 # The top's SDC sees each partition through its pins only. The partition's own
 # clock crossing bounds and false paths are applied again here on every
-# instance, with the instance's link clock and link reset.
+# instance, with the instance's link clock and link reset. The top's bounds
+# that end on a partition pin (u_ch*/rx_rst_n) are no endpoints in a flat
+# netlist, so STA warns and drops them. The partition's bound from the port to
+# its synchronizer covers the whole path instead.
 if { $level eq "top" } {
   set source [open $::env(CHANNEL_SDC)]
   set exceptions {}
   while { [gets $source line] >= 0 } {
-    if { [regexp {^\s*set_(max_delay|false_path)\y} $line] } {
+    if { [regexp {^set_(max_delay|false_path)\y} $line] } {
       lappend exceptions $line
+    } elseif { [regexp {^\s+set_(max_delay|false_path)\y} $line] } {
+      # An indented exception sits in a block that this copy does not evaluate
+      error "flat_design.tcl: exception inside a block in $::env(CHANNEL_SDC): $line"
+    }
+    if { [regexp {^set_(max_delay|false_path)\y.*\\$} $line] } {
+      error "flat_design.tcl: continued exception line in $::env(CHANNEL_SDC): $line"
     }
   }
   close $source

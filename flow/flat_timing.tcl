@@ -80,8 +80,8 @@ puts $summary "unconstrained endpoints: $unconstrained"
 
 # Partition boundary
 # Paths through the partition pins at the top, through the ports at partition
-# level. Scan enable is held low in func, which leaves the scan inputs without
-# a check, so scan paths are required in shift only.
+# level. The scan chains carry nothing in func, where scan enable is held low
+# and the top false-paths them, so scan paths are required in shift only.
 set boundaries {
   rx {rx_data* rx_valid rx_somb rx_rst_n}
   tx {tx_data* tx_valid tx_sat}
@@ -134,6 +134,7 @@ set buses {
   write u_buffer.u_write.wr_ptr_gray u_buffer.u_wr_ptr_sync.sync_first
   read u_buffer.u_read.rd_ptr_gray u_buffer.u_rd_ptr_sync.sync_first
 }
+# GRAY_BUSES replaces the list, in the same form
 if { [info exists ::env(GRAY_BUSES)] } {
   set buses $::env(GRAY_BUSES)
 }
@@ -173,7 +174,12 @@ foreach owner $owners {
       set arrival [[[lindex $ends 0] path] arrival]
       set launch 0
       if { $::clock_tree_built } {
-        set launch [[sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max] arrival]
+        set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+        if { $clock_path eq "NULL" } {
+          lappend failures "no clock arrival at [get_full_name $clock_pin]"
+          continue
+        }
+        set launch [$clock_path arrival]
       }
       set delay [expr { $arrival - $launch }]
       set gray_max [expr { max($gray_max, $delay) }]

@@ -11,7 +11,7 @@ export DESIGN_NICKNAME = cfr_channel
 # Synthesis
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHANNEL_DESIGN)))
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/cfr_channel.sdc
-export CHANNEL_SDC = $(SDC_FILE)
+export LEVEL_SDC = $(SDC_FILE)
 export CORNER = WC
 export ASAP7_USE_VT = LVT SLVT RVT
 export ABC_CLOCK_PERIOD_IN_PS = 813.8
@@ -36,7 +36,7 @@ export CORE_AREA = 0.54 0.54 87.642 200.88
 export DIE_AREA = 0 0 88.182 201.42
 export FOOTPRINT_TCL = $(CHANNEL_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
-export POST_MACRO_PLACE_TCL = $(CHANNEL_FLOW_DIR)/restore_sdc.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/restore_sdc.tcl
 export PDN_TCL = $(CHANNEL_FLOW_DIR)/pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6

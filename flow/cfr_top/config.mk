@@ -46,6 +46,8 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PDN_TCL = $(TOP_SCRIPTS)/pdn.tcl
 # Scan flops in place of the plain ones; DFFHQx4 is barred on make's command line
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/restore_sdc.tcl
+export LEVEL_SDC = $(SDC_FILE)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -66,7 +68,6 @@ export GDS_ALLOW_EMPTY = fakeram7.*
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_post.tcl
-export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
 export HOLD_SLACK_MARGIN = 10

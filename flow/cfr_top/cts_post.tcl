@@ -45,7 +45,7 @@ foreach entry $::sram_clocks {
 # Port budgets count from the mean clock arrival, which exists only once the
 # tree is built, so the constraints are read again before repair.
 set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(LEVEL_SDC)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
