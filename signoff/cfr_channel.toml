@@ -1,6 +1,7 @@
 # Spindletree-CFR channel partition, as built by flow/cfr_channel
 include = "signoff/cfr_channel.limits.toml"
 design = "designs/cfr_channel.json"
+patience = 3
 
 [files]
 synth = "build/chflow/results/asap7/cfr_channel/base/1_2_yosys.v"

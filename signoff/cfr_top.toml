@@ -1,6 +1,7 @@
 # Spindletree-CFR top level, as built by flow/cfr_top
 include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top_feeds.toml"]
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/topflow/results/asap7/cfr_top/base/1_2_yosys.v"

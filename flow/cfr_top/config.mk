@@ -65,7 +65,11 @@ export GDS_ALLOW_EMPTY = fakeram7.*
 # builder starts each partition's clock pin early by it. The SRAMs leave the
 # tree while it is built and join the register tree after (cts_pre.tcl,
 # cts_post.tcl). Timing repair follows in cts_post.tcl on the propagated tree.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+# The top's registers sit in clusters across the whole block, many in the
+# channels beside the SRAMs. Buffers every 40 um and clusters of at most 40 um
+# brought the register arrivals from 405-607 ps to 383-539 ps in a trial.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40 \
+  -sink_clustering_max_diameter 40 -buf_list "BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
