@@ -24,6 +24,20 @@ bench:
 reset-x:
 	$(PYTHON) scripts/reset_x_check.py
 
+# Scan shift through every chain of the final netlists, and of the partition
+# at global placement for CI
+.PHONY: scan-shift ci-scan-shift
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py channel $(CHANNEL_RESULTS)/6_final.v --work build/scan_shift/channel
+	$(PYTHON) scripts/scan_shift.py top $(TOP_RESULTS)/6_final.v \
+	  --channel-netlist $(CHANNEL_RESULTS)/6_final.v --work build/scan_shift/top
+
+ci-scan-shift:
+	mkdir -p build/scan_shift
+	NETLIST_ODB=$(CHANNEL_RESULTS)/3_3_place_gp.odb NETLIST_OUT=build/scan_shift/channel_gpl.v \
+	  openroad -no_init -no_splash -exit flow/write_netlist.tcl > build/scan_shift/channel_gpl.log 2>&1
+	$(PYTHON) scripts/scan_shift.py channel build/scan_shift/channel_gpl.v --work build/scan_shift/channel_gpl
+
 # CI: the function checks and the flow run side by side, then the mutants alone.
 # signoff's mutant run stopped once with a missing proof log while the flow ran
 # beside it, and passed when run alone.
@@ -43,6 +57,7 @@ ci-function:
 # abstract through the floorplan
 ci-flow:
 	$(MAKE) channel-gpl
+	$(MAKE) ci-scan-shift
 	$(MAKE) channel-early
 	$(MAKE) top-floorplan-check top-floorplan-early \
 	  CHANNEL_ODB=$(CURDIR)/build/chflow/results/asap7/cfr_channel/base/3_3_place_gp.odb CHANNEL_VIEW_STAGE=placed
