@@ -5,7 +5,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 8
 
-.PHONY: all model cases bench reset-x ci ci-function ci-flow signoff views clean
+.PHONY: all model cases bench reset-x ci ci-function ci-flow signoff signoff-runs own-checks views clean
 
 all: views
 
@@ -97,3 +97,25 @@ views-only:
 	    test -s $(VIEWS_DIR)/$$level/$$view || { echo "views: $$level/$$view missing"; exit 1; }; \
 	  done; \
 	done
+
+# Sign-off from a clean checkout: both levels to GDS with their views, the
+# signoff command at both levels, then the project's own checks. Every step
+# runs; the target fails at the end if any of them failed.
+signoff: views
+	$(MAKE) signoff-runs own-checks
+
+signoff-runs:
+	status=0; \
+	signoff run signoff/cfr_channel.toml || status=1; \
+	signoff run signoff/cfr_top.toml || status=1; \
+	exit $$status
+
+own-checks:
+	status=0; \
+	$(PYTHON) scripts/reset_x_check.py || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	scripts/flat_timing.sh --level top --out build/flat || status=1; \
+	tclsh scripts/clock_report.tcl -level top -out build/flat_clocks || status=1; \
+	$(PYTHON) scripts/measure_outline.py --level top \
+	  --channel-odb $(CHANNEL_RESULTS)/6_final.odb --top-odb $(TOP_RESULTS)/6_final.odb || status=1; \
+	exit $$status

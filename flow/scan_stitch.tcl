@@ -117,6 +117,20 @@ proc scan_stitch::serpentine {units} {
   return $ordered
 }
 
+# A port buffer beside the port, so that no port meets logic directly
+proc scan_stitch::port_buffer {block bterm} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set name [string map {[ _ ] _} [$bterm getName]]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set box [$bterm getBBox]
+  set die [$block getDieArea]
+  set x [expr {min(max([$box xMin], [$die xMin] + 2000), [$die xMax] - 2000)}]
+  set y [expr {min(max([$box yMin], [$die yMin] + 2000), [$die yMax] - 2000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # The net that a port's chain end joins: past an input buffer for scan_in,
 # and for scan_out the pin of whatever drives the port (a port buffer's input
 # or the port itself)
@@ -137,7 +151,14 @@ proc scan_stitch::input_net {block port} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  if {[llength $sinks]} {
+    error "scan_stitch.tcl: $port already drives logic"
+  }
+  set buffer [port_buffer $block $bterm]
+  set chain [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain
+  return $chain
 }
 
 # Removes a tie cell whose output no longer reaches anything
@@ -194,7 +215,11 @@ proc scan_stitch::connect_output {block port net} {
     return
   }
   $bterm disconnect
-  $bterm connect $net
+  set buffer [port_buffer $block $bterm]
+  set port_net [odb::dbNet_create $block "[$buffer getName]_out"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $bterm connect $port_net
   if {$driver ne "" && [string match TIE* [[$driver getMaster] getName]]} {
     remove_if_dangling $driver
   } elseif {$old ne "NULL" && ![llength [$old getITerms]] && ![llength [$old getBTerms]]} {

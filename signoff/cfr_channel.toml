@@ -95,12 +95,6 @@ from = ["rx_rst_n"]
 modes = ["func"]
 reason = "the link receiver's reset, asynchronous to every clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rx_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the link reset synchronizer in shift"
-
 # Scan flops are swapped in at the floorplan and stitched later
 [[inserted]]
 hold = { scan_en = 0 }

@@ -59,12 +59,6 @@ reason = "core and register resets, asynchronous to every clock"
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers in shift"
-
-[[crossing]]
-scheme = "other"
 from = ["rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
 reason = "link resets go straight to their partition, which synchronizes each on its own link clock"
 

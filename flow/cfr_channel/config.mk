@@ -62,5 +62,5 @@ export PRE_CTS_TCL = $(CHANNEL_FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL = $(CHANNEL_FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 15
 export SKIP_REPORT_METRICS = 1

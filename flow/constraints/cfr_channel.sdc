@@ -1,15 +1,26 @@
-# cfr_channel constraints; SDC_MODE selects func (the default) or shift
+# cfr_channel constraints; SDC_MODE selects func or shift, and the flow runs
+# without it (mode flow)
 source /opt/signoff/sdc.tcl
 
-set mode func
+set mode flow
 if {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
 
-# Mode figures. In func the top keeps 45 ps of the link and interpolator
+# Mode figures. The flow times func's figures with shift's minimum input
+# delays. In func the top keeps 45 ps of the link and interpolator
 # budgets for its port buffers and strip, and flop-to-flop paths between the
 # levels share the cycle evenly. In shift every port keeps 60% of its period.
 switch $mode {
+  flow {
+    set core_period 813.8
+    set link_period 813.8
+    set link_input_max 370
+    set link_input_min 0
+    set tx_output_max 455
+    set boundary_share 0.5
+    set scan_state free
+  }
   func {
     set core_period 813.8
     set link_period 813.8
@@ -44,10 +55,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan controls
-# Scan enable is held by mode: 0 in functional use, 1 while shifting
-set_case_analysis $scan_state [get_ports scan_en]
-# Scan mode is held by mode: in shift it bypasses the reset synchronizers
-set_case_analysis $scan_state [get_ports scan_mode]
+# In the flow, scan_en and scan_mode stay free, so that their nets are buffered,
+# the clock gates pass the clock and hold repair covers the shift paths.
+if {$scan_state ne "free"} {
+  # Scan enable is held by mode: 0 in functional use, 1 while shifting
+  set_case_analysis $scan_state [get_ports scan_en]
+  # Scan mode is held by mode: in shift it bypasses the reset synchronizers
+  set_case_analysis $scan_state [get_ports scan_mode]
+}
 
 # Drivers, loads and derates
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {coreclk rxclk}]
@@ -100,6 +115,10 @@ set_input_delay {*}$core -max $core_boundary $core_chains_in
 set_input_delay {*}$core -min 0 $core_chains_in
 set_output_delay {*}$core -max $core_boundary $core_chains_out
 set_output_delay {*}$core -min 0 $core_chains_out
+# The flow keeps the scan controls' hold and leaves their setup to shift's 10 ns
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en scan_mode}]
+}
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $core_boundary $scan_controls
 set_input_delay {*}$core -min 0 $scan_controls

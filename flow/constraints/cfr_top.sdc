@@ -1,14 +1,27 @@
-# cfr_top constraints; SDC_MODE selects func (the default) or shift
+# cfr_top constraints; SDC_MODE selects func or shift, and the flow runs
+# without it (mode flow)
 source /opt/signoff/sdc.tcl
 
-set mode func
+set mode flow
 if {[info exists ::env(SDC_MODE)]} {
   set mode $::env(SDC_MODE)
 }
 
-# Mode figures. Ports without a budget of their own keep 60% of their clock's
+# Mode figures. The flow times func's figures with shift's minimum input
+# delays. Ports without a budget of their own keep 60% of their clock's
 # period outside the block, in func and in shift.
 switch $mode {
+  flow {
+    set core_period 813.8
+    set link_period 813.8
+    set reg_period 10000
+    set link_input_max 325
+    set link_input_min 0
+    set tx_output_max 410
+    set sysref_input_max 365
+    set reg_delay 6000
+    set scan_state free
+  }
   func {
     set core_period 813.8
     set link_period 813.8
@@ -50,10 +63,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # Scan controls
-# Scan enable is held by mode: 0 in functional use, 1 while shifting
-set_case_analysis $scan_state [get_ports scan_en]
-# Scan mode is held by mode: in shift it bypasses the reset synchronizers
-set_case_analysis $scan_state [get_ports scan_mode]
+# In the flow, scan_en and scan_mode stay free, so that their nets are buffered,
+# the clock gates pass the clock and hold repair covers the shift paths.
+if {$scan_state ne "free"} {
+  # Scan enable is held by mode: 0 in functional use, 1 while shifting
+  set_case_analysis $scan_state [get_ports scan_en]
+  # Scan mode is held by mode: in shift it bypasses the reset synchronizers
+  set_case_analysis $scan_state [get_ports scan_mode]
+}
 
 # Drivers, loads and derates
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {coreclk regclk rxclk*}]
@@ -124,6 +141,13 @@ if {$mode eq "func"} {
   set_false_path -from [get_ports {scan_in[*]}]
   set_false_path -to [get_ports {scan_out[*]}]
   set_false_path -to [get_pins {u_ch*/scan_in[*]}]
+}
+# The flow keeps hold on these paths and on the scan controls, which shift
+# needs, and leaves their setup to shift's 10 ns.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_in[*] scan_en scan_mode}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+  set_false_path -setup -to [get_pins {u_ch*/scan_in[*]}]
 }
 set scan_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max $core_outside $scan_controls
