@@ -114,6 +114,7 @@ own-checks:
 	status=0; \
 	$(PYTHON) scripts/reset_x_check.py || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(PYTHON) scripts/vt_share.py $(CHANNEL_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v || status=1; \
 	scripts/flat_timing.sh --level top --out build/flat || status=1; \
 	tclsh scripts/clock_report.tcl -level top -out build/flat_clocks || status=1; \
 	$(PYTHON) scripts/measure_outline.py --level top \

@@ -370,3 +370,39 @@ chains. At the top, coreclk chain ``i`` of the four partitions is joined in
 series, the four rxclk chains stay apart, and the top adds one regclk chain and
 one coreclk chain, ten chains in all. No chain ends on a synchronizer's first
 stage.
+
+=========== ============================================ =========== =========
+Top port    Chain                                        Clock       Flops
+=========== ============================================ =========== =========
+0 to 3      partition k's chain 0                        rxclk k     1,117
+4 to 7      chain 1 to 4 of ch0, ch1, ch2, ch3 in series coreclk     about 6,424
+8           the top's own                                coreclk     1,040
+9           the top's own                                regclk      72
+=========== ============================================ =========== =========
+
+Every flop is swapped for an SDFH of the same drive and flavour at the
+floorplan. SDFH has only QN, so each flop inverts the chain. The chains are
+stitched by location after global placement: the partition's coreclk flops
+are cut into four strips of equal count from west to east, and each chain
+climbs the west half of its strip and comes down the east half, so that every
+link is short. A synchronizer's first stage is always followed by its own
+second stage. The top's RTL joins the partition chains, so only chains 8 and
+9 are stitched at the top.
+
+In func, ``scan_en`` is 0 and every scan flop takes D, so the chain data is
+never read. The top's func constraints drop the paths from ``scan_in``, to
+``scan_out`` and into the partitions' ``scan_in`` pins (a chain through four
+partitions could never meet a core-clock port budget), and the testbench
+drives ``scan_in`` at random through every functional run to show that
+nothing depends on it.
+
+Constraints by mode
+-------------------
+
+Each level has one SDC file. Sign-off sets ``SDC_MODE`` to ``func`` or
+``shift``, which hold ``scan_en`` and ``scan_mode`` at 0 or 1. The flow runs
+without it, in a third mode, ``flow``: func's periods and budgets, shift's
+minimum input delays, and the scan controls free, with only their setup left
+to shift's 10 ns. Held constant, the scan enable would never be buffered (the
+first routed partition had 7,545 loads on one net), the clock gates would pass
+no clock in shift, and hold repair would miss the shift paths.

@@ -41,9 +41,12 @@ top-synth: top-abstract
 top-place: top-synth
 	$(TOP_FLOW) place
 
-.PHONY: top-cts top-route top-final
+.PHONY: top-cts top-grt top-route top-final
 top-cts: top-place
 	$(TOP_FLOW) cts
+
+top-grt: top-cts
+	$(TOP_FLOW) $(TOP_RESULTS)/5_1_grt.odb
 
 top-route: top-cts
 	$(TOP_FLOW) route

@@ -66,10 +66,13 @@ export GDS_ALLOW_EMPTY = fakeram7.*
 # tree while it is built and join the register tree after (cts_pre.tcl,
 # cts_post.tcl). Timing repair follows in cts_post.tcl on the propagated tree.
 # The top's registers sit in clusters across the whole block, many in the
-# channels beside the SRAMs. Buffers every 40 um and clusters of at most 40 um
-# brought the register arrivals from 405-607 ps to 383-539 ps in a trial.
+# channels beside the SRAMs, and the partitions stand between them. Buffers
+# every 40 um, clusters of at most 40 um, a tree that goes around the
+# partitions and balanced levels brought the register arrivals from 405-607 ps
+# to 352-513 ps in the trials (runs/top-cts-1.rst).
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 40 \
-  -sink_clustering_max_diameter 40 -buf_list "BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
+  -sink_clustering_max_diameter 40 -obstruction_aware -balance_levels \
+  -buf_list "BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -115,8 +115,8 @@ set_input_delay {*}$core -max $core_boundary $core_chains_in
 set_input_delay {*}$core -min 0 $core_chains_in
 set_output_delay {*}$core -max $core_boundary $core_chains_out
 set_output_delay {*}$core -min 0 $core_chains_out
-# The flow keeps the scan controls' hold and leaves their setup to shift's 10 ns
 if {$mode eq "flow"} {
+  # The flow keeps the scan controls' hold and leaves their setup to shift's 10 ns
   set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 set scan_controls [get_ports {scan_en scan_mode}]

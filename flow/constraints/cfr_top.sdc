@@ -134,19 +134,21 @@ set_input_delay {*}$reg -max $reg_outside [get_ports {scan_in[9]}]
 set_input_delay {*}$reg -min 0 [get_ports {scan_in[9]}]
 set_output_delay {*}$reg -max $reg_outside [get_ports {scan_out[9]}]
 set_output_delay {*}$reg -min 0 [get_ports {scan_out[9]}]
-# In func, scan_en is held at 0, so every scan flop takes D and the chain
-# carries nothing the design reads; scan_out is sampled only while shifting.
-# The testbench drives scan_in at random through every functional run.
 if {$mode eq "func"} {
+  # Scan data in func: scan_en holds every scan flop on D, so the chain carries
+  # nothing the design reads. The testbench drives scan_in at random throughout.
   set_false_path -from [get_ports {scan_in[*]}]
+  # Scan data in func: scan_out is sampled only while shifting
   set_false_path -to [get_ports {scan_out[*]}]
+  # Scan data in func: the chain links between partitions carry nothing read
   set_false_path -to [get_pins {u_ch*/scan_in[*]}]
 }
-# The flow keeps hold on these paths and on the scan controls, which shift
-# needs, and leaves their setup to shift's 10 ns.
 if {$mode eq "flow"} {
+  # The flow keeps hold on the scan paths, which shift needs, and leaves setup to shift's 10 ns
   set_false_path -setup -from [get_ports {scan_in[*] scan_en scan_mode}]
+  # Chain ends: setup left to shift, as above
   set_false_path -setup -to [get_ports {scan_out[*]}]
+  # Chain links between partitions: setup left to shift, as above
   set_false_path -setup -to [get_pins {u_ch*/scan_in[*]}]
 }
 set scan_controls [get_ports {scan_en scan_mode}]
