@@ -1,8 +1,10 @@
 // Register map in the core domain.
-// A command from the bridge is decoded in one cycle, carried out in the next and
-// answered in the cycle after. A pulse memory access of a disabled stage first
-// waits until its generator is idle, then takes one SRAM cycle and is answered
-// from the output register beside the SRAM.
+// A command from the bridge is decoded in one cycle, carried out in the next,
+// and the read word is gathered in the cycle after and answered one cycle later.
+// A pulse memory access of a disabled stage first waits until its generator is
+// idle, then takes one SRAM cycle and is answered from the output register
+// beside the SRAM. The read words come from every partition's corner of the
+// block, so they pass one register on the way to the answer.
 module cfr_core_regs #(parameter NGEN = 2) (
   input  wire                   coreclk,
   input  wire                   rst_n,
@@ -170,7 +172,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
   // bridge round trip older, so no new pulse can start after that check.
   reg [4*NGEN-1:0] generator_busy;
   reg memory_waiting;
-  reg [1:0] memory_phase;
+  reg [2:0] memory_phase;
   wire memory_issue;
 
   assign memory_issue = memory_waiting & ~(|(decode_memory & generator_busy));
@@ -180,7 +182,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
       generator_busy <= {MEMORIES{1'b0}};
       memory_waiting <= 1'b0;
       memory_access <= {MEMORIES{1'b0}};
-      memory_phase <= 2'd0;
+      memory_phase <= 3'd0;
     end else begin
       generator_busy <= stat_gen_busy;
       if (memory_start)
@@ -188,7 +190,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
       else if (memory_issue)
         memory_waiting <= 1'b0;
       memory_access <= {MEMORIES{memory_issue}} & decode_memory;
-      memory_phase <= {memory_phase[0], |memory_access};
+      memory_phase <= {memory_phase[1:0], |memory_access};
     end
 
   assign memory_write = command_write;
@@ -215,20 +217,32 @@ module cfr_core_regs #(parameter NGEN = 2) (
       register_word = register_word | ({32{decode_channel[channel_index]}} & channel_word[32*channel_index +: 32]);
   end
 
+  // gathered words, one register on the way across the block
+  reg register_ready;
+  reg [31:0] register_held;
+  reg [20:0] memory_held;
+
+  always @(posedge coreclk) begin
+    register_held <= register_word;
+    memory_held <= memory_word;
+  end
+
   always @(posedge coreclk)
     if (!rst_n) begin
       register_answer <= 1'b0;
+      register_ready <= 1'b0;
       response_valid <= 1'b0;
     end else begin
       register_answer <= decode_valid & ~memory_start;
-      response_valid <= register_answer | memory_phase[1];
+      register_ready <= register_answer;
+      response_valid <= register_ready | memory_phase[2];
     end
 
   // response_data is the held bus back to regclk and changes only with response_valid
   always @(posedge coreclk)
-    if (register_answer)
-      response_data <= decode_write ? 32'd0 : register_word;
-    else if (memory_phase[1])
-      response_data <= decode_write ? 32'd0 : {11'd0, memory_word};
+    if (register_ready)
+      response_data <= decode_write ? 32'd0 : register_held;
+    else if (memory_phase[2])
+      response_data <= decode_write ? 32'd0 : {11'd0, memory_held};
 
 endmodule
