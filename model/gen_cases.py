@@ -304,8 +304,10 @@ def reenable_peaks(event):
     peaks = [("first", 40, 0), ("stalled", stalled, 1),
              ("refill", refilled + model.REFILL_CYCLES - 2 - model.PEAK_DECISION, 1),
              ("open", refilled + model.REFILL_CYCLES + 1 - model.PEAK_DECISION, 0)]
+    # A running pulse is decided two cycles before the disable, so its scale is
+    # latched after the enable has fallen.
     if event["running"]:
-        peaks.append(("running", stalled - 6, 0))
+        peaks.append(("running", stalled - 4, 0))
 
     # background peaks, clear of the directed ones
     for pair in range(100, refilled + 40, 150):
@@ -371,7 +373,8 @@ def check_reenable(channels, results, memories_for):
             f"reenable ch{k}: no peak allocated after the refill window"
         near = [pair for pair, cycle in decided.items()
                 if abs(cycle - event["disable"]) <= 3 or event["enable"] - 4 <= cycle <= event["enable"] + 14]
-        assert sorted(near) == sorted((stalled, refill, opened)), f"reenable ch{k}: other peaks near an event"
+        directed = [stalled, refill, opened] + ([named["running"]] if event["running"] else [])
+        assert sorted(near) == sorted(directed), f"reenable ch{k}: other peaks near an event"
         assert named["first"] in allocated, f"reenable ch{k}: first peak not allocated"
 
         # a pulse still running at the disable, so that the stalled peak would be a drop

@@ -153,6 +153,8 @@ module cfr_top_tb;
   bit link_valid_on [4];
   longint link_phase_target [4];
   int link_burst [4];
+  longint link_gap_from [4];
+  longint link_gap_to [4];
   logic [63:0] periodic_words [4][64];
   logic [63:0] stream_words [4][MAX_WORDS];
   int stream_length [4];
@@ -331,7 +333,7 @@ module cfr_top_tb;
     longint position;
     longint index;
     position = cycle - link_anchor[k];
-    valid = link_valid_on[k];
+    valid = link_valid_on[k] && !(cycle >= link_gap_from[k] && cycle < link_gap_to[k]);
     somb = valid && modulo(position, 32) == 0;
     data = mix64(cycle * 4 + k);
     if (valid) begin
@@ -1045,6 +1047,8 @@ module cfr_top_tb;
       link_valid_on[k] = 1'b1;
       link_phase_target[k] = random_phase();
       link_burst[k] = 0;
+      link_gap_from[k] = NEVER;
+      link_gap_to[k] = NEVER;
       stream_length[k] = 0;
       monitor_running[k] = 1'b0;
       monitor_checking[k] = 1'b0;
@@ -2245,6 +2249,31 @@ module cfr_top_tb;
     wait_words(4'hf, 64);
     expect_all_status(RUNNING);
 
+    // early links that pause with the buffer full
+    // Each link fills all 16 entries before the release and then sends no valid word
+    // until the reads have begun. No word finds a buffer full, so every channel runs,
+    // and its output lacks the 10 words of the pause.
+    arm_alignment(1'b1);
+    set_skews(-6, -7, -5, -6);
+    plan_sysref();
+    for (int k = 0; k < channels; k++) begin
+      link_gap_from[k] = link_start[k] + 16;
+      link_gap_to[k] = link_start[k] + 26;
+      for (int n = 0; n < 96; n++) expect_words[k][n] = {1'b0, periodic_words[k][modulo(n < 16 ? n : n + 10, 64)]};
+      expect_length[k] = 96;
+      expect_repeat[k] = -1;
+      expect_mode[k] = EXPECT_CASE;
+    end
+    allow_starts(4'hf);
+    finish_alignment(4'hf);
+    wait_words(4'hf, 96);
+    expect_all_status(RUNNING);
+    for (int k = 0; k < channels; k++) begin
+      link_gap_from[k] = NEVER;
+      link_gap_to[k] = NEVER;
+      expect_mode[k] = EXPECT_PERIODIC;
+    end
+
     // dropped peaks, parity errors, saturation
     run_case("errors", 0);
     run_case("errors_bad", 1);
@@ -2333,16 +2362,18 @@ module cfr_top_tb;
   endtask
 
   // random words at a spread of levels, with the most negative value now and then
-  function automatic void clip_stream(int k, int words);
+  // Low levels keep every window below 1024, down to the zero window of 80.
+  function automatic void clip_stream(int k, int words, bit low = 1'b0);
     int levels [6];
-    levels = '{1500, 6000, 12000, 20000, 28000, 32767};
+    if (low) levels = '{0, 3, 12, 30, 50, 90};
+    else levels = '{1500, 6000, 12000, 20000, 28000, 32767};
     for (int j = 0; j < words; j++) begin
       logic [63:0] word;
       int level;
       level = levels[random_below(6)];
       for (int part = 0; part < channels; part++) begin
         word[16 * part +: 16] = 16'(random_below(2 * level + 1) - level);
-        if (random_below(32) == 0) word[16 * part +: 16] = 16'h8000;
+        if (!low && random_below(32) == 0) word[16 * part +: 16] = 16'h8000;
       end
       stream_words[k][j] = word;
     end
@@ -2352,7 +2383,9 @@ module cfr_top_tb;
   // boundary: directed peaks across and inside pairs
   task automatic test_boundary();
     longint limits [4];
+    longint low_limits [4];
     limits = '{3000, 9000, 17000, 26000};
+    low_limits = '{5, 24, 40, 56};
     start_run();
     load_case("boundary");
     write_case_pulses(0);
@@ -2376,6 +2409,26 @@ module cfr_top_tb;
       register_write(channel_address(k, CLIP_COUNT), 32'h0);
       clip_stream(k, 1024);
       clip_expectation(k, limits[k]);
+      link_mode[k] = LINK_STREAM;
+      expect_mode[k] = EXPECT_CASE;
+    end
+    set_skews(random_below(7), random_below(7), random_below(7), random_below(7));
+    plan_sysref();
+    allow_starts(4'hf);
+    finish_alignment(4'hf);
+    wait_case_end();
+    for (int k = 0; k < channels; k++)
+      expect_register(channel_address(k, CLIP_COUNT), 32'(clip_total[k]), $sformatf("ch%0d CLIP_COUNT", k));
+    expect_all_status(RUNNING);
+
+    // final clip alone, at limits below 64
+    // They clip small windows, whose leading zeros (9 to 14) the limits above never reach.
+    arm_alignment(1'b1);
+    for (int k = 0; k < channels; k++) begin
+      write_clip_limit(k, low_limits[k]);
+      register_write(channel_address(k, CLIP_COUNT), 32'h0);
+      clip_stream(k, 512, 1'b1);
+      clip_expectation(k, low_limits[k]);
       link_mode[k] = LINK_STREAM;
       expect_mode[k] = EXPECT_CASE;
     end
