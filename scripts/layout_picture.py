@@ -19,6 +19,14 @@ options.lefdef_config.read_lef_with_def = False
 view = pya.LayoutView()
 view.load_layout(DEF, options, True)
 view.max_hier()
+if LAYERS:
+    wanted = LAYERS.split(",")
+    layer = view.begin_layers()
+    while not layer.at_end():
+        properties = layer.current()
+        name = properties.source_name or properties.name or ""
+        properties.visible = any(name == item or name.startswith(item + ".") for item in wanted)
+        layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
@@ -34,6 +42,7 @@ def main():
     parser.add_argument("--png", required=True)
     parser.add_argument("--width", type=int, default=1100)
     parser.add_argument("--height", type=int, default=560)
+    parser.add_argument("--layers", default="", help="comma-separated layers to show, for routed layouts")
     args = parser.parse_args()
 
     work = tempfile.mkdtemp(prefix="cfr_picture_")
@@ -53,7 +62,8 @@ def main():
     subprocess.run(["klayout", "-zz", "-r", script,
                     "-rd", f"LEFS={','.join(lefs)}", "-rd", f"DEF={def_file}",
                     "-rd", f"PNG={os.path.abspath(args.png)}",
-                    "-rd", f"WIDTH={args.width}", "-rd", f"HEIGHT={args.height}"], check=True)
+                    "-rd", f"WIDTH={args.width}", "-rd", f"HEIGHT={args.height}",
+                    "-rd", f"LAYERS={args.layers}"], check=True)
     if not os.path.exists(args.png):
         sys.exit("no picture written")
 
