@@ -1,0 +1,17 @@
+name,figure,value
+cfr_channel,bench_latency_spread_cycles,0
+cfr_channel,bench_release_latency_cycles,53
+cfr_channel,bench_samples_per_cycle,2
+cfr_channel,cell_area_um2,9847.29
+cfr_channel,core_area_um2,17450
+cfr_channel,die_area_um2,17761.6
+cfr_channel,excepted_endpoints,314
+cfr_channel,exceptions,18
+cfr_channel,hold_slack_ns,0.008214
+cfr_channel,max_delays_ns,0.6
+cfr_channel,period_ns,0.8138
+cfr_channel,power_mw,21.0891
+cfr_channel,setup_slack_ns,0.015668
+cfr_channel,synth_cells,73959
+cfr_channel,timed_endpoints,30366
+cfr_channel,wire_length_um,244310
