@@ -1,0 +1,17 @@
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read -formal generators.v
+read -formal stub_multiplier.v
+read -formal harness.sv
+chparam -set MUTANT 24 -set CHECK 1 -set MIN_RESET 16 harness
+prep -top harness
+
+[files]
+generators.v
+harness.sv
+stub_multiplier.v
