@@ -64,6 +64,7 @@ ci-flow:
 
 include flow/channel.mk
 include flow/top.mk
+include flow/review_ngen4.mk
 
 # Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
 # SPEF and each mode's SDC

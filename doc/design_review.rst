@@ -88,8 +88,10 @@ First round
      - medium
      - Every partition has its own 12 um channel for its SRAMs, and the
        keep-out takes a 40 um column east of ch3's channel.
-     - Global route of the top floorplan, congestion read over ch3's channel.
-       Open until the top's global route.
+     - Global route of the top at NGEN 4, congestion read over ch3's channel
+       (``make review-ngen4``): no overflow on any layer, 43.5% used in ch3's
+       channel and 45.3% beside the keep-out, 31 free M3 tracks at the
+       keep-out's north edge.
    * - 8
      - A port buffer and 14 um of strip into 5 fF take about 38 ps at SS,
        against a 25 ps allowance for ``tx`` and ``rx`` at the top.
