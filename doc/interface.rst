@@ -217,36 +217,36 @@ Partition ports
 ``cfr_channel`` keeps the top's prefixes. Its ``core_rst_n`` is already
 synchronized by the top.
 
-============================= === ========= ======================================
-Port                          Dir Clock     Meaning
-============================= === ========= ======================================
-``rxclk``, ``rx_rst_n``       in            link clock and raw link reset
-``rx_data[63:0]``,            in  rxclk     link words
+=============================== === ========= ======================================
+Port                            Dir Clock     Meaning
+=============================== === ========= ======================================
+``rxclk``, ``rx_rst_n``         in            link clock and raw link reset
+``rx_data[63:0]``,              in  rxclk     link words
 ``rx_valid``, ``rx_somb``
-``tx_data[63:0]``,            out coreclk   output words
+``tx_data[63:0]``,              out coreclk   output words
 ``tx_valid``, ``tx_sat``
-``coreclk``, ``core_rst_n``   in  coreclk   core clock and synchronized reset
-``align_arm``,                in  coreclk   one-cycle pulses from the top
+``coreclk``, ``core_rst_n``     in  coreclk   core clock and synchronized reset
+``align_arm``,                  in  coreclk   one-cycle pulses from the top
 ``align_open``,
 ``align_release``
-``cfg_stage_enable[1:0]``     in  coreclk   ENABLE
-``cfg_stage1_threshold[14:0]`` in coreclk   thresholds and shapes
+``cfg_stage_enable[1:0]``       in  coreclk   ENABLE
+``cfg_stage1_threshold[14:0]``  in  coreclk   thresholds and shapes
 ``cfg_stage1_shape[1:0]``,
 ``cfg_stage2_threshold[14:0]``,
 ``cfg_stage2_shape[1:0]``
-``cfg_clip_limit[15:0]``      in  coreclk   CLIP_LIMIT
-``stat_running``              out coreclk   level
-``stat_event[4:0]``           out coreclk   one-cycle pulses: 0 late, 1 overflow,
-                                            2 underflow, 3 not cleared, 4 link reset
-``stat_parity_error[1:0]``    out coreclk   pulse per stage
-``stat_peak_drop[1:0]``       out coreclk   pulse per stage
-``stat_clip_count[1:0]``      out coreclk   clipped samples of this valid word
-``stat_gen_busy[NGEN-1:0]``   out coreclk   generator busy or with products in flight
-``pm_read[NGEN-1:0]``         out coreclk   SRAM read strobe per generator
-``pm_addr[6 NGEN-1:0]``       out coreclk   SRAM address per generator
-``pm_data[21 NGEN-1:0]``      in  coreclk   SRAM word per generator, from the top's
-                                            register beside the SRAM
-``scan_en``, ``scan_mode``,   in, out       scan, outputs tied low until insertion
+``cfg_clip_limit[15:0]``        in  coreclk   CLIP_LIMIT
+``stat_running``                out coreclk   level
+``stat_event[4:0]``             out coreclk   one-cycle pulses: 0 late, 1 overflow,
+                                              2 underflow, 3 not cleared, 4 link reset
+``stat_parity_error[1:0]``      out coreclk   pulse per stage
+``stat_peak_drop[1:0]``         out coreclk   pulse per stage
+``stat_clip_count[1:0]``        out coreclk   clipped samples of this valid word
+``stat_gen_busy[NGEN-1:0]``     out coreclk   generator busy or with products in flight
+``pm_read[NGEN-1:0]``           out coreclk   SRAM read strobe per generator
+``pm_addr[6 NGEN-1:0]``         out coreclk   SRAM address per generator
+``pm_data[21 NGEN-1:0]``        in  coreclk   SRAM word per generator, from the top's
+                                              register beside the SRAM
+``scan_en``, ``scan_mode``,     in, out       scan (chains stitched at insertion)
 ``scan_in[4:0]``,
 ``scan_out[4:0]``
-============================= === ========= ======================================
+=============================== === ========= ======================================

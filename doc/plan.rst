@@ -22,13 +22,13 @@ and placed four times (``u_ch0`` to ``u_ch3``). The top ``cfr_top`` holds the
 four partitions, the register bridge, SYSREF alignment, clip counters, the
 pulse SRAMs and the registers between them.
 
-========== ==================== ============== ============ ============
-Clock      Top port             Partition port Period, func Period, shift
-========== ==================== ============== ============ ============
-coreclk    ``coreclk``          ``coreclk``    813.8 ps     10 ns
-rxclk0-3   ``rxclk0``-``rxclk3`` ``rxclk``     813.8 ps     10 ns
-regclk     ``regclk``           none           10 ns        10 ns
-========== ==================== ============== ============ ============
+======== ===================== ============== ============ =============
+Clock    Top port              Partition port Period, func Period, shift
+======== ===================== ============== ============ =============
+coreclk  ``coreclk``           ``coreclk``    813.8 ps     10 ns
+rxclk0-3 ``rxclk0``-``rxclk3`` ``rxclk``      813.8 ps     10 ns
+regclk   ``regclk``            none           10 ns        10 ns
+======== ===================== ============== ============ =============
 
 The modes are ``func`` and ``shift``. In shift, ``scan_en`` and ``scan_mode``
 are 1 and every clock runs at 100 MHz. The link clocks share the core clock's

@@ -3,26 +3,43 @@ Runs
 
 Each run that decided something has a record in this folder. Figures are at
 SS (setup, 5% derates, 25 ps uncertainty) and FF (hold), with placement
-parasitics unless a record says otherwise. "Cells" counts standard cells at
-the end of the run.
+parasitics up to the clock tree, global-route estimates at global route, and
+extracted parasitics from sign-off once routed. "Cells" counts standard cells
+at the end of the run. ``signoff.csv`` holds the figures of the last whole
+sign-off run of each level.
 
-================= ================== ========= ======== ======== ======== === ======== =========
-Run               Stage reached      WNS (ps)  TNS (ps) Hold     Overflow DRC Cells    Area um2
-================= ================== ========= ======== ======== ======== === ======== =========
-channel-synth-1   floorplan          -139      n/a      n/a      n/a      n/a 72,150   8,908
-channel-synth-2   floorplan          met       0        n/a      n/a      n/a 73,959   8,782
-channel-place-1   detailed placement -17.2     -27.4    not read n/a      n/a 73,925   9,430
-channel-cts-0     clock tree         discarded          discarded         n/a
-ci-gpl-1          global placement   n/a                                  n/a
-top-place-1       detailed placement +61.9     0        -2.3     0        n/a 6,039    886
-top-floorplan-2   floorplan          n/a                                  n/a 5,295
-channel-place-2   detailed placement -17.2     -27.4    -0.4     n/a      n/a 73,925   9,430
-top-place-2       detailed placement +53.0     0        -4.1     n/a      n/a 5,295
-================= ================== ========= ======== ======== ======== === ======== =========
+================= ================== ========== ========== ========== ======== ====== ========= ==========
+Run               Stage reached      WNS (ps)   TNS (ps)   Hold (ps)  Overflow DRC    Cells     Area um2
+================= ================== ========== ========== ========== ======== ====== ========= ==========
+channel-synth-1   floorplan          -139       n/a        n/a        n/a      n/a    72,150    8,908
+channel-synth-2   floorplan          met        0          n/a        n/a      n/a    73,959    8,782
+channel-place-1   detailed placement -17.2      -27.4      not read   n/a      n/a    73,925    9,430
+channel-cts-0     clock tree         discarded  discarded  discarded  n/a      n/a    n/a       n/a
+ci-gpl-1          global placement   n/a        n/a        n/a        n/a      n/a    n/a       n/a
+top-place-1       detailed placement +61.9      0          -2.3       0        n/a    6,039     886
+top-floorplan-2   floorplan          n/a        n/a        n/a        n/a      n/a    5,295     n/a
+channel-place-2   detailed placement -17.2      -27.4      -0.4       n/a      n/a    73,925    9,430
+top-place-2       detailed placement +53.0      0          -4.1       n/a      n/a    5,295     n/a
+channel-route-1   GDS, sign-off      -10.7      -17.1      -16.3      0        0      78,396    9,795
+top-cts-1         clock tree         -5,622     discarded  n/a        n/a      n/a    n/a       n/a
+top-cts-2         clock tree         +26.3      0          met        n/a      n/a    n/a       n/a
+top-route-1       detailed route     n/a        n/a        n/a        0        0      n/a       n/a
+channel-route-2   GDS, sign-off      +15.7      0          +8.2       0        0      78,876    9,847
+review-ngen4      global route       n/a        n/a        n/a        0        n/a    n/a       n/a
+================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
-Hold figures are before any clock tree. channel-place-2 repeats
-channel-place-1 in the flow's default variant (``make channel-place``), and
-top-place-2 places the top on its views (``make top-place``); their figures
-come from ``make channel-timing`` and ``make top-timing``. The pictures are
-``layout_top_place.png`` and ``layout_channel_place.png`` of those two runs.
+Hold figures up to the place runs are before any clock tree. channel-place-2
+repeats channel-place-1 in the flow's default variant (``make channel-place``),
+and top-place-2 places the top on its views (``make top-place``); their
+figures come from ``make channel-timing`` and ``make top-timing``.
+channel-route-1 and channel-route-2 are judged by sign-off's whole run on the
+routed partition; top-cts-1, top-cts-2 and top-route-1 ran on the partition's
+clock-tree views and are estimates. review-ngen4 is the design review's
+global route at NGEN 4 (``make review-ngen4``).
+
+Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
+``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
+``signoff-channel.rst``, ``top-cts-1.rst``, ``review-ngen4.rst``.
+Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
+``layout_channel_route.png``, ``review_ngen4_keepout.png``.

@@ -13,7 +13,7 @@ Cells placed (with fill: no)     78,396           78,876
 Cell area                        9,795 um2        9,847 um2
 Utilization                      56.1%            56.9%
 Setup at global route            -2.4 ps          +15.1 ps
-Hold buffers, tree + route      3,036 + 314      3,150 + 250
+Hold buffers, tree + route       3,036 + 314      3,150 + 250
 Detailed route violations        0                0
 Setup, func, SS (sign-off)       -10.7 ps         +15.7 ps
 Hold, worst mode and corner      -16.3 ps         +8.2 ps (func FF)
