@@ -63,6 +63,18 @@ from = ["rx0_rst_n", "rx1_rst_n", "rx2_rst_n", "rx3_rst_n"]
 reason = "link resets go straight to their partition, which synchronizes each on its own link clock"
 
 # Scan chains are stitched later
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register field lies above bit 20 (the pulse word is the widest), so written bits 31 to 21 are ignored as the register map says"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_ch*.scan_in"]
+modes = ["func"]
+reason = "scan data, read only while shifting; in func scan_en holds every scan flop on D and the testbench drives scan_in at random"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
