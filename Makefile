@@ -116,8 +116,10 @@ own-checks:
 	$(PYTHON) scripts/reset_x_check.py || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(PYTHON) scripts/vt_share.py $(CHANNEL_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v || status=1; \
-	scripts/flat_timing.sh --level top --out build/flat || status=1; \
-	tclsh scripts/clock_report.tcl -level top -out build/flat_clocks || status=1; \
-	$(PYTHON) scripts/measure_outline.py --level top \
-	  --channel-odb $(CHANNEL_RESULTS)/6_final.odb --top-odb $(TOP_RESULTS)/6_final.odb || status=1; \
+	scripts/flat_timing.sh --level channel --out build/flat/channel --threads 4 --jobs 4 || status=1; \
+	tclsh scripts/clock_report.tcl -level channel -out build/flat/channel_clocks -threads 4 || status=1; \
+	$(PYTHON) scripts/measure_outline.py --level channel || status=1; \
+	scripts/flat_timing.sh --level top --out build/flat/top --threads 4 --jobs 2 || status=1; \
+	tclsh scripts/clock_report.tcl -level top -out build/flat/top_clocks -threads 4 || status=1; \
+	$(PYTHON) scripts/measure_outline.py --level top || status=1; \
 	exit $$status

@@ -127,6 +127,31 @@ if { $level eq "top" } {
   read_sdc $::env(CHANNEL_SDC)
 }
 
+# Scan enable in shift
+# With SE held at 1, OpenSTA drops the ICGx1 arc that carries the rising clock
+# edge, so no gated clock reaches its flops. The constant is moved from the
+# scan_en port to the scan flops' SE pins and the clock gates' SE is left free.
+if { $mode eq "shift" } {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -quiet -hierarchical -filter "ref_name =~ SDFH*" *]
+  if { [llength $scan_flops] == 0 } {
+    error "flat_design.tcl: no SDFH* scan flops to hold in shift"
+  }
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  puts "flat_design.tcl: scan enable held at 1 on [llength $scan_flops] scan flops"
+}
+
+# Scan data into the partitions in func
+# The top SDC's false path to u_ch*/scan_in ends on hierarchical pins, which
+# are no endpoints in the flat netlist, so it is applied through them instead.
+if { $level eq "top" && $mode eq "func" } {
+  set scan_inputs [get_pins -quiet {u_ch*/scan_in[*]}]
+  if { [llength $scan_inputs] == 0 } {
+    error "flat_design.tcl: no u_ch*/scan_in pins to false-path in func"
+  }
+  set_false_path -through $scan_inputs
+}
+
 # Partition exceptions, once per instance
 # The top's SDC sees each partition through its pins only. The partition's own
 # clock crossing bounds and false paths are applied again here on every
@@ -135,20 +160,45 @@ if { $level eq "top" } {
 # netlist, so STA warns and drops them. The partition's bound from the port to
 # its synchronizer covers the whole path instead.
 if { $level eq "top" } {
+  # Exceptions inside an "if {$mode eq ...}" block are taken in that mode only.
+  # Any other block is not evaluated by this copy, so an exception in it fails.
   set source [open $::env(CHANNEL_SDC)]
   set exceptions {}
+  set block_mode ""
   while { [gets $source line] >= 0 } {
-    if { [regexp {^set_(max_delay|false_path)\y} $line] } {
-      lappend exceptions $line
-    } elseif { [regexp {^\s+set_(max_delay|false_path)\y} $line] } {
-      # An indented exception sits in a block that this copy does not evaluate
-      error "flat_design.tcl: exception inside a block in $::env(CHANNEL_SDC): $line"
+    if { $block_mode eq "" && [regexp {^if \{\$mode eq "(\w+)"\} \{$} $line -> block_mode] } {
+      continue
     }
-    if { [regexp {^set_(max_delay|false_path)\y.*\\$} $line] } {
+    if { $block_mode ne "" && [regexp {^\}} $line] } {
+      if { $line ne "\}" } {
+        error "flat_design.tcl: mode block with another branch in $::env(CHANNEL_SDC): $line"
+      }
+      set block_mode ""
+      continue
+    }
+    if { $block_mode ne "" && [regexp {\{\s*$} $line] } {
+      error "flat_design.tcl: nested block in a mode block in $::env(CHANNEL_SDC): $line"
+    }
+    if { ![regexp {^\s*set_(max_delay|false_path)\y} $line] } {
+      continue
+    }
+    if { [regexp {\\$} $line] } {
       error "flat_design.tcl: continued exception line in $::env(CHANNEL_SDC): $line"
+    }
+    if { $block_mode ne "" } {
+      if { $block_mode eq $mode } {
+        lappend exceptions [string trim $line]
+      }
+    } elseif { [regexp {^\s} $line] } {
+      error "flat_design.tcl: exception inside a block in $::env(CHANNEL_SDC): $line"
+    } else {
+      lappend exceptions $line
     }
   }
   close $source
+  if { $block_mode ne "" } {
+    error "flat_design.tcl: unclosed mode block in $::env(CHANNEL_SDC)"
+  }
   if { [llength $exceptions] == 0 } {
     error "flat_design.tcl: no exceptions in $::env(CHANNEL_SDC)"
   }
