@@ -61,9 +61,10 @@ First round
      - Clock arrivals are budgeted by time: partition pins at 100 to 150 ps,
        the top's registers and SRAMs at the partitions' flop arrival (400 to
        450 ps), all under 595 ps.
-     - Flat timing after the top's clock tree: arrivals at an SRAM, the top's
-       registers and flops in ch0 and ch3. Open until the top's clock tree is
-       built.
+     - Flat timing after the top's clock tree (``clock_report.tcl`` on
+       top-route-2): SRAM clocks 269 to 506 ps, the top's registers 256 to
+       501 ps, ch0 to ch3 flops 320 to 389 ps, a spread of 250.0 ps at SS.
+       Missed; listed in the pending items.
    * - 5
      - The prediction looked only at the mid-sample inside each pair, so a peak
        across the pair boundary went unflagged, and the plan's own stage count
@@ -81,7 +82,8 @@ First round
      - high
      - The top's grid ends at M7 and its supply pins are the M7 straps.
      - Sign-off grid and ir at the top, and the CI floorplan check of layers.
-       Grid is checked at placement; ir is open until the top is routed.
+       Grid passes on the routed top (top sign-off run 1); ir could not run on
+       stale feed points, which are now generated from the routed top.
    * - 7
      - With the keep-out beside a 42 um column, every wire to ch3's SRAMs had
        to pass a 2 um slot.
@@ -98,15 +100,17 @@ First round
      - medium
      - 45 ps allowance, so the partition's budgets are 370 ps on ``rx_*`` and
        455 ps on ``tx_*``.
-     - Top timing at SS on ``tx*`` and ``rx*`` after routing. Open until the
-       top is routed.
+     - Top timing at SS on ``tx*`` and ``rx*`` after routing (flat,
+       top-route-2): worst setup +181.0 ps on ``tx*`` and +234.7 ps on ``rx*``,
+       against +172.9 ps and +267.9 ps inside the partition.
    * - 9
      - Scan ports were timed on regclk, so in shift the paths to the coreclk
        and rxclk chains crossed asynchronous clocks and went untimed.
      - medium
      - In shift every scan port is timed on its own chain's clock.
      - Shift-mode timing on the scanned netlists with no unconstrained
-       endpoint. Open until scan is stitched.
+       endpoint: sign-off's constrained check passes in shift at both levels
+       (signoff-channel-3, top sign-off run 1).
    * - 10
      - Reported: ``tx`` output, ``rx`` hold and ``sysref`` hold could not be met
        against 300 to 550 ps of clock insertion.
@@ -115,7 +119,9 @@ First round
        block's registers, because the link receiver, the partitions and the
        interpolators are clocked from balanced trees of the same clocks.
      - Func timing at SS and FF on ``tx*``, ``rx*`` and ``sysref`` at both
-       levels. Open until the clock trees are built.
+       levels: the partition passes (signoff-channel-3); at the top setup
+       passes and ``tx*`` output hold misses by 35.6 ps at FF on 264 of 297
+       endpoints (top sign-off run 1), listed in the pending items.
 
 Second round
 ------------

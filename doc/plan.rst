@@ -353,6 +353,30 @@ grid) the channels are 11.61 um wide, and the block is 439.6 x 218.7 um
 (2.01:1). It is less wide than planned because the channels and the keep-out
 column keep their widths while the partitions grew.
 
+Routed, the partition holds 78,876 cells (9,847 um2 of cell area, 56.9% of
+its core) and the top 8,084 of its own, so the partition outline above gives
+the 58% target with a little room, and the block stays 439.6 x 218.7 um
+(96,140 um2). These are the figures to add to the limits at RTL freeze.
+
+Clock trees
+-----------
+
+The partition builds its own coreclk and rxclk trees from SLVT buffers
+(BUFx12f, BUFx8, BUFx4f), with the clock wires estimated on M5, where the
+platform's default estimate is nearly three times too resistive. The port
+budgets count from the mean clock arrival, so the constraints are read again
+once the tree exists and repair follows. In the routed partition coreclk
+arrives at 181 to 222 ps at SS (41 ps skew) and rxclk at 87 to 95 ps.
+
+At the top the tree builder starts each partition's clock pin early by the
+insertion delay its view carries, and builds the register tree with buffers
+every 40 um, clusters of at most 40 um, around the partitions and with
+balanced levels. The pulse SRAMs leave the tree while it is built and join the
+leaf of the nearest register afterwards, so that they are not put on the
+partitions' early macro tree. This does not yet meet the 100 ps across the
+block: the top's registers lie in clusters across the whole block, and the
+SRAMs inherit their leaves' spread (see the README's open items).
+
 Power
 -----
 

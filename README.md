@@ -9,67 +9,86 @@ in ASAP7 with OpenROAD-flow-scripts: a channel partition hardened once and
 placed four times, and a top with the register bridge, SYSREF alignment,
 registers and eight pulse SRAMs.
 
-![Top level placed on its floorplan (top-place-2)](runs/layout_top_place.png)
+![Routed top: four partitions, SRAM channels, south strip and keep-out (top-route-2, M2 to M4)](runs/layout_top_route.png)
 
-**Status: not signed off.** This is the trial-netlist pass: specification,
-model, RTL and testbench are complete at full size, and both levels are placed
-on their designed floorplans. Clock trees, routing, scan stitching, GDS and the
-full sign-off run are still open (see Open items).
+**Status: the partition is signed off (SIGNOFF PASS); the top is not.** Both
+levels reach GDS from a clean checkout. The top's whole sign-off run passes
+DRC, LVS, grid, routing, equivalence, gate-level simulation, power and the
+partition's level check, and misses setup and hold on the register accesses to
+the pulse memories, signal and clock slew, and the block's coreclk skew target
+(see Open items). RTL freeze is not declared, because the top's misses call for
+one more RTL change (below).
 
 ## Targets and results
 
-Figures come from the runs named in `runs/README.rst`, all made on the RTL of
-commit 271b5e7 (the trial netlist), with the flow settings of the commit that
-records them.
+Figures come from the runs named, recorded in `runs/`. The partition's are
+from channel-route-2 and its sign-off run (RTL and flow of 224a021 to d63306c),
+the top's from top-route-2 (RTL of 328add1, flow of the
+commit that records it).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload` |
 | Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run |
 | Links apart at alignment | up to 6 rxclk cycles | 0 to 6, all 64 arm phases | bench `+test=align_sweep` |
-| Setup at SS, 5% OCV, 25 ps uncertainty (partition, placed) | within 41 ps at placement | -17.2 ps (TNS -27.4 ps) | channel-place-2 |
-| Setup at SS (top, placed) | within 41 ps at placement | +53.0 ps | top-place-2 |
-| Partition utilization | 58% final | 54.0% at placement | channel-place-2 |
-| Channel between partitions | at most 12 um | 11.61 um | top-place-2 |
-| Keep-out | 40 x 40 um, south-east, no cells or signal wires | placement blockage and obstruction on every layer | top-place-2 |
-| Routing layers | partition M1-M6, top M1-M7 | set in both flows, checked in CI | CI floorplan checks |
-| SLVT share | at most 25% of cells | 20.1% partition, 23.5% top, at placement | channel-place-1, top-place-1 |
-| Skew, insertion delay | 80/100 ps, 350/595 ps | open: no clock tree yet | |
-| Gray bus delay and spread | 600 ps, 150 ps | open: flat timing after routing | |
-| Static IR drop | 3% (2.0% top, 1.0% partition) | open: after routing | |
-| Block outline | about 2.2:1 | 439.6 x 218.7 um, 2.01:1; partition 88.2 x 201.4 um | top-place-2 |
-| Cells | planned 28,000 per channel, 11,000 top | 73,959 per channel, 5,295 top | channel-synth-2, top-place-2 |
+| Partition sign-off | SIGNOFF PASS | PASS, 27 checks | signoff-channel-3 |
+| Partition setup, SS, 5% OCV | at least 0 | +15.7 ps (func), +269.1 ps (shift) | signoff-channel-3 |
+| Partition hold, FF | at least 0 | +8.2 ps | signoff-channel-3 |
+| Top setup, SS | at least 0 | -460.8 ps, 139 endpoints (missed) | top sign-off run 1 |
+| Top hold, FF | at least 0 | -109.8 ps (missed) | top sign-off run 1 |
+| Top DRC, LVS | clean | clean | top sign-off run 1 |
+| Partition utilization | 58% | 56.87% | measure_outline.py, channel-route-2 |
+| Channel between partitions | at most 12 um | 11.61 um (all three) | measure_outline.py, top-route-2 |
+| Skew within a partition | 80 ps per domain | 41.2 ps coreclk, 8.3 ps rxclk | clock_report.tcl, top-route-2 |
+| Skew, coreclk across the block | 100 ps | 250.0 ps at SS (missed) | clock_report.tcl, top-route-2 |
+| Insertion delay | 350 ps rxclk, 595 ps coreclk | 96.0 ps, 506.0 ps | clock_report.tcl, top-route-2 |
+| Gray pointer buses (8) | 600 ps, spread 150 ps | 122.7 ps, 25.8 ps | flat_timing.sh, top-route-2 |
+| Static IR drop | 3% (2.0% top, 1.0% partition) | 0.46% partition; top open | signoff-channel-3 |
+| SLVT share | at most 25% of cells | 20.9% partition, 8.8% top | vt_share.py |
+| Scan | 10 chains, no mixed clocks | all 10 shift 4096 bits clean, 31,327 flops | scan_shift.py on the final netlists |
+| Coverage | 90% of lines and branches | 100%, 100% | CI |
+| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition) | signoff-channel-3 |
+| Block outline | about 2.2:1 | 439.6 x 218.7 um, 96,140 um2, 2.01:1 | measure_outline.py |
+| Cells | planned 28,000 per channel, 11,000 top | 73,959 per channel after synthesis (78,876 placed), 5,889 top | channel-route-2, top-route-2 |
 
-The channel is about 2.6 times its planned size at the smallest allowed
-generator count (NGEN 2). The arithmetic the specification fixes (both lanes'
-scale, the inter-sample window bound and its gain, all pipelined for 813.8 ps)
-is where the cells go; the breakdown is in `runs/`.
+The partition's outline for the limits: die 88.182 x 201.42 um, core
+87.102 x 200.34 um, 56.87% used by 78,876 cells. The block: 439.6 x 218.7 um.
+These are not yet in the locked limits, since RTL freeze is not declared.
 
 ## Open items
 
-Everything not yet met is listed in `signoff/pending` with its figure.
+Every miss is listed in `signoff/pending` with its figure and cause.
 
-- Clock trees, routing, antenna, DRC, LVS, power and IR at both levels.
-- Scan: flops swapped at placement, chains not stitched, so the shift-mode
-  simulation through every chain has not run.
-- Flat timing across the hierarchy and the Gray bus report.
-- Coverage (99.7% of lines, 99.6% of branches in a development run) is not
-  in CI yet, and gate-level simulation has not run.
-- Two mutants survive: one is equivalent (a bit that never reaches the used
-  product bits) and one only changes `tx_data` while `tx_valid` is low; no
-  input the specification allows shows either.
-- The worst placed path of the partition is -17.2 ps, in the final gain's
-  table look-up; the partition-facing slacks at the top rest on views without
-  a clock tree.
-- The top's own flops are not yet swapped for scan flops.
-- No bench case yet disables a stage with a peak still in its detector and
-  enables it again (second review, case 1).
+- Top setup: the register accesses to the pulse memories (`command_addr` to the
+  SRAMs' `addr_in`, and the SRAM words to `u_core_regs.memory_held`) cross up to
+  600 um around the partitions, which block M1 to M6, in one core cycle:
+  -460.8 ps at SS. The fix is an RTL change, a register stage on the SRAM side
+  of each access path, and it is the reason RTL freeze is not declared.
+- Top hold and the block's coreclk skew: the SRAM clocks (269 to 506 ps) and the
+  top's register tree (256 to 501 ps) arrive apart from the partitions' flops
+  (320 to 389 ps). Hold misses on `pm_addr` to the SRAMs (-109.8 ps at FF) and
+  on the `tx*` outputs (-35.6 ps). The tree builder's own balance is not
+  enough here; the SRAM clocks need a tree of their own at the partitions'
+  arrival.
+- Top slew: repair after global route stopped the top with GRT-0232, so it is
+  skipped; an ECO stage (`flow/cfr_top/eco.tcl`, ahead of the fill) repairs
+  slew and hold on extracted parasitics and routes the signal nets again.
+- Shift: in own flat timing, 7 clock gates' SE pins miss clock-gating setup by
+  up to 1.3 ns at SS, since `scan_en` arrives through about 2 ns of buffers
+  after its 6 ns input delay.
+- The top's IR drop is open: the committed feed points lay off the die, and
+  are now generated again from the routed top.
+- Mutants: three partition survivors (1, 24, 99) are proved equivalent at
+  every port of the top (`formal/mutants/run_checks.sh`); two top survivors
+  (an equivalent bit, and a change of `tx_data` while `tx_valid` is low) are
+  argued in `runs/`.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's
 sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with OpenROAD
-and Yosys, Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+and Yosys, Verilator, Icarus Verilog, SymbiYosys, KLayout and Python 3 with
+NumPy.
 
 ## Building and testing
 
@@ -78,12 +97,23 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's self-check and latency count, the check that the committed
-cases equal the generator's, the bench at both levels, the mutants at the top, the partition through global placement with its constraint, supply and
-floorplan checks, `signoff run --early` on both levels, and the top through its
-floorplan with its floorplan check.
+cases equal the generator's, the bench at both levels with coverage, the
+four-state reset simulation, the partition through global placement with its
+constraint, supply and floorplan checks and a scan shift through its five
+chains, `signoff run --early` on both levels, the top through its floorplan
+with its floorplan check, and the mutants at the top. A clean-clone trial took
+17 minutes.
 
-Other targets: `make bench`, `make model`, `make cases`, `make channel-place`,
-`make top-place`, `make top-early`.
+Other targets:
+
+| Target | Does |
+|---|---|
+| `make signoff` | both levels to GDS, the hand-off views, `signoff run` at both levels and the own checks |
+| `make views` | GDS, LEF, Liberty (three corners), netlist, SPEF and each mode's SDC of both levels, in `build/views` |
+| `make own-checks` | scan shift, SLVT share, flat timing with the Gray buses, clock report, outline, reset check |
+| `make channel-final`, `make top-final` | one level to GDS |
+| `make review-ngen4` | the design review's global route of the top at NGEN 4 |
+| `make bench`, `make model`, `make cases` | function checks |
 
 ## Layout of the repository
 
@@ -91,10 +121,11 @@ Other targets: `make bench`, `make model`, `make cases`, `make channel-place`,
 |---|---|
 | `doc/` | specification (`plan.rst`, `interface.rst`), design review |
 | `rtl/` | Verilog, one module per file |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench and the four-state reset bench |
 | `model/` | bit-accurate reference model and the case generator |
 | `tests/cases/` | generated test inputs and expected outputs |
 | `flow/` | constraints, ORFS configurations and Tcl hooks for both levels |
+| `formal/` | equivalence proofs of surviving mutants |
 | `signoff/` | sign-off configurations, locked limits and pending items |
 | `scripts/` | the project's own checks |
 | `runs/` | the table of runs and a record of each run that decided something |
