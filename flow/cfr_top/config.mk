@@ -77,5 +77,13 @@ export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
+# Repair after global route stopped the top with GRT-0232 (congestion too high)
+# in its incremental route, so the top is routed as the clock-tree step leaves
+# it (runs/top-route-2.rst).
+export SKIP_INCREMENTAL_REPAIR = 1
+# The routed nets' slews and hold are repaired by an ECO ahead of the fill
+export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/eco.tcl
+export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export ECO_HOLD_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
