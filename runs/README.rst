@@ -26,6 +26,8 @@ top-cts-2         clock tree         +26.3      0          met        n/a      n
 top-route-1       detailed route     n/a        n/a        n/a        0        0      n/a       n/a
 channel-route-2   GDS, sign-off      +15.7      0          +8.2       0        0      78,876    9,847
 review-ngen4      global route       n/a        n/a        n/a        0        n/a    n/a       n/a
+top-route-2       GDS, sign-off      -460.8     -13,620    -109.8     0        0      8,084     1,068
+top-eco-1         GDS, sign-off      -508.4     -18,350    -21.5      0        0      9,993     see record
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -36,10 +38,12 @@ figures come from ``make channel-timing`` and ``make top-timing``.
 channel-route-1 and channel-route-2 are judged by sign-off's whole run on the
 routed partition; top-cts-1, top-cts-2 and top-route-1 ran on the partition's
 clock-tree views and are estimates. review-ngen4 is the design review's
-global route at NGEN 4 (``make review-ngen4``).
+global route at NGEN 4 (``make review-ngen4``). top-route-2 and top-eco-1 are
+the top on the routed partition's views, before and after the ECO ahead of
+the fill, judged by sign-off's whole run.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
-``signoff-channel.rst``, ``top-cts-1.rst``, ``review-ngen4.rst``.
+``signoff-channel.rst``, ``top-cts-1.rst``, ``top-route-2.rst``, ``review-ngen4.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
-``layout_channel_route.png``, ``review_ngen4_keepout.png``.
+``layout_channel_route.png``, ``layout_top_route.png``, ``review_ngen4_keepout.png``.

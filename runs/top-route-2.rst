@@ -59,3 +59,39 @@ block coreclk skew 250.0 ps at SS and 213.9 ps at FF, and in shift 7 clock
 gates' SE pins missing clock-gating setup by up to 1,297.9 ps at SS. Top
 registers arrive at 256 to 501 ps and SRAM clocks at 269 to 506 ps, around the
 partitions' flops at 320 to 389 ps.
+
+ECO ahead of the fill (top-eco-1)
+---------------------------------
+
+``flow/cfr_top/eco.tcl`` runs as the fill step's pre-hook. It extracts the
+routed top, repairs slew (267 violations, 168 buffers in 264 nets) and hold
+(603 endpoints, 1,741 buffers), legalizes, and routes the signal nets again.
+A first version destroyed only the wires of the touched nets (3,725) and
+routed incrementally; the detailed router then stopped with 319 nets open::
+
+  Error: checkConnectivity break, net reg_we
+
+so every signal net is now routed again from a fresh global route (0
+overflow, 8.4% used; detailed route 0 violations). The stage takes 10 minutes
+on 8 threads.
+
+================================== ============= =============
+Sign-off figure                    top-route-2   top-eco-1
+================================== ============= =============
+Setup, func, SS                    -460.8 ps     -508.4 ps
+Setup endpoints missing, SS        139           169
+Hold, func, FF                     -109.8 ps     -21.5 ps
+Hold endpoints missing, FF         229           36
+Output hold on tx*, FF             -35.6 ps      -16.9 ps
+Pins over the slew limit, SS       354           312
+Clock slew                         64.0 ps (TT)  passes
+Static IR drop, VDD / VSS          not run       4.19% / 3.29%
+Cells (top's own)                  8,084         9,993
+================================== ============= =============
+
+Hold is much better and setup a little worse, as expected of 1,741 hold
+buffers on the same paths that miss setup. The slews that remain are on long
+nets that the new route made longer than the extraction the repair worked on;
+a second round of the same ECO would be the next step. The IR drop check ran
+for the first time with feed points on the die: the worst drop is at the SRAMs
+in the channels.

@@ -13,18 +13,18 @@ registers and eight pulse SRAMs.
 
 **Status: the partition is signed off (SIGNOFF PASS); the top is not.** Both
 levels reach GDS from a clean checkout. The top's whole sign-off run passes
-DRC, LVS, grid, routing, equivalence, gate-level simulation, power and the
-partition's level check, and misses setup and hold on the register accesses to
-the pulse memories, signal and clock slew, and the block's coreclk skew target
-(see Open items). RTL freeze is not declared, because the top's misses call for
-one more RTL change (below).
+DRC, LVS, grid, routing, clocks, equivalence, gate-level simulation, power and
+the partition's level check, and misses setup and hold on the register
+accesses to the pulse memories, signal slew, static IR drop at the SRAMs and,
+in the own checks, the block's coreclk skew target (see Open items). RTL freeze
+is not declared, because the top's setup miss calls for one more RTL change.
 
 ## Targets and results
 
 Figures come from the runs named, recorded in `runs/`. The partition's are
 from channel-route-2 and its sign-off run (RTL and flow of 224a021 to d63306c),
-the top's from top-route-2 (RTL of 328add1, flow of the
-commit that records it).
+the top's from top-eco-1, the routed top after its ECO (RTL of 328add1,
+flow of 7bb8898).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,22 +34,22 @@ commit that records it).
 | Partition sign-off | SIGNOFF PASS | PASS, 27 checks | signoff-channel-3 |
 | Partition setup, SS, 5% OCV | at least 0 | +15.7 ps (func), +269.1 ps (shift) | signoff-channel-3 |
 | Partition hold, FF | at least 0 | +8.2 ps | signoff-channel-3 |
-| Top setup, SS | at least 0 | -460.8 ps, 139 endpoints (missed) | top sign-off run 1 |
-| Top hold, FF | at least 0 | -109.8 ps (missed) | top sign-off run 1 |
-| Top DRC, LVS | clean | clean | top sign-off run 1 |
+| Top setup, SS | at least 0 | -508.4 ps, 169 endpoints (missed) | top sign-off run 2 (top-eco-1) |
+| Top hold, FF | at least 0 | -21.5 ps, and -16.9 ps output hold on `tx*` (missed) | top sign-off run 2 (top-eco-1) |
+| Top DRC, LVS | clean | clean | top sign-off run 2 (top-eco-1) |
 | Partition utilization | 58% | 56.87% | measure_outline.py, channel-route-2 |
-| Channel between partitions | at most 12 um | 11.61 um (all three) | measure_outline.py, top-route-2 |
-| Skew within a partition | 80 ps per domain | 41.2 ps coreclk, 8.3 ps rxclk | clock_report.tcl, top-route-2 |
-| Skew, coreclk across the block | 100 ps | 250.0 ps at SS (missed) | clock_report.tcl, top-route-2 |
-| Insertion delay | 350 ps rxclk, 595 ps coreclk | 96.0 ps, 506.0 ps | clock_report.tcl, top-route-2 |
-| Gray pointer buses (8) | 600 ps, spread 150 ps | 122.7 ps, 25.8 ps | flat_timing.sh, top-route-2 |
-| Static IR drop | 3% (2.0% top, 1.0% partition) | 0.46% partition; top open | signoff-channel-3 |
-| SLVT share | at most 25% of cells | 20.9% partition, 8.8% top | vt_share.py |
+| Channel between partitions | at most 12 um | 11.61 um (all three) | measure_outline.py, top-eco-1 |
+| Skew within a partition | 80 ps per domain | 41.2 ps coreclk, 8.3 ps rxclk | clock_report.tcl, top-eco-1 |
+| Skew, coreclk across the block | 100 ps | 250.1 ps at SS, 213.7 ps at FF (missed) | clock_report.tcl, top-eco-1 |
+| Insertion delay | 350 ps rxclk, 595 ps coreclk | 96.0 ps, 508.0 ps | clock_report.tcl, top-eco-1 |
+| Gray pointer buses (8) | 600 ps, spread 150 ps | 122.7 ps, 25.8 ps | flat_timing.sh, top-eco-1 |
+| Static IR drop | 3% (2.0% top, 1.0% partition) | 0.46% partition; top 4.19% VDD, 3.29% VSS (missed) | signoff-channel-3, top sign-off run 2 |
+| SLVT share | at most 25% of cells | 20.9% partition, 7.1% top | vt_share.py, top-eco-1 |
 | Scan | 10 chains, no mixed clocks | all 10 shift 4096 bits clean, 31,327 flops | scan_shift.py on the final netlists |
 | Coverage | 90% of lines and branches | 100%, 100% | CI |
 | Mutants | 85% general, 70% control | 93.3%, 95.0% (partition) | signoff-channel-3 |
 | Block outline | about 2.2:1 | 439.6 x 218.7 um, 96,140 um2, 2.01:1 | measure_outline.py |
-| Cells | planned 28,000 per channel, 11,000 top | 73,959 per channel after synthesis (78,876 placed), 5,889 top | channel-route-2, top-route-2 |
+| Cells | planned 28,000 per channel, 11,000 top | 73,959 per channel after synthesis (78,876 placed), 5,889 top after synthesis (9,993 placed) | channel-route-2, top-eco-1 |
 
 The partition's outline for the limits: die 88.182 x 201.42 um, core
 87.102 x 200.34 um, 56.87% used by 78,876 cells. The block: 439.6 x 218.7 um.
@@ -59,25 +59,28 @@ These are not yet in the locked limits, since RTL freeze is not declared.
 
 Every miss is listed in `signoff/pending` with its figure and cause.
 
-- Top setup: the register accesses to the pulse memories (`command_addr` to the
-  SRAMs' `addr_in`, and the SRAM words to `u_core_regs.memory_held`) cross up to
-  600 um around the partitions, which block M1 to M6, in one core cycle:
-  -460.8 ps at SS. The fix is an RTL change, a register stage on the SRAM side
-  of each access path, and it is the reason RTL freeze is not declared.
-- Top hold and the block's coreclk skew: the SRAM clocks (269 to 506 ps) and the
-  top's register tree (256 to 501 ps) arrive apart from the partitions' flops
-  (320 to 389 ps). Hold misses on `pm_addr` to the SRAMs (-109.8 ps at FF) and
-  on the `tx*` outputs (-35.6 ps). The tree builder's own balance is not
-  enough here; the SRAM clocks need a tree of their own at the partitions'
-  arrival.
+- Top setup: the register accesses to the pulse memories (`command_addr` and
+  `command_wdata` to the SRAMs, and the SRAM words to `u_core_regs.memory_held`)
+  cross up to 600 um around the partitions, which block M1 to M6, in one core
+  cycle: -508.4 ps at SS on 169 endpoints. The fix is an RTL change, a
+  register stage on the SRAM side of each access path, and it is the reason
+  RTL freeze is not declared.
+- Top hold and the block's coreclk skew: the SRAM clocks and the top's
+  register tree arrive apart from the partitions' flops (250.1 ps across
+  the block at SS, against 100 ps). After the ECO hold misses only
+  at FF: -21.5 ps on `pm_addr` to the SRAMs and -16.9 ps on the `tx*` outputs.
+  The SRAM clocks need a tree of their own at the partitions' arrival.
 - Top slew: repair after global route stopped the top with GRT-0232, so it is
-  skipped; an ECO stage (`flow/cfr_top/eco.tcl`, ahead of the fill) repairs
-  slew and hold on extracted parasitics and routes the signal nets again.
-- Shift: in own flat timing, 7 clock gates' SE pins miss clock-gating setup by
-  up to 1.3 ns at SS, since `scan_en` arrives through about 2 ns of buffers
-  after its 6 ns input delay.
-- The top's IR drop is open: the committed feed points lay off the die, and
-  are now generated again from the routed top.
+  skipped, and an ECO ahead of the fill (`flow/cfr_top/eco.tcl`) repairs slew
+  and hold on extracted parasitics and routes the signal nets again. 312 pins
+  still exceed 320 ps at SS, on nets that came out longer in the new route.
+- Top IR drop: 4.19% on VDD and 3.29% on VSS against 2.0%, worst at the SRAMs
+  in the 11.6 um channels, which only the few straps between the partitions
+  reach.
+- Shift: in own flat timing, clock gates' SE pins miss clock-gating setup by
+  up to 1.47 ns at SS, since `scan_en` arrives through about 2 ns of buffers
+  after its 6 ns input delay. Sign-off, which times clock gates its own way,
+  passes shift setup.
 - Mutants: three partition survivors (1, 24, 99) are proved equivalent at
   every port of the top (`formal/mutants/run_checks.sh`); two top survivors
   (an equivalent bit, and a change of `tx_data` while `tx_valid` is low) are
