@@ -95,3 +95,8 @@ nets that the new route made longer than the extraction the repair worked on;
 a second round of the same ECO would be the next step. The IR drop check ran
 for the first time with feed points on the die: the worst drop is at the SRAMs
 in the channels.
+
+With the pending rows brought up to date, ``signoff run signoff/cfr_top.toml
+--only lock,clocks,ir,slack,electrical`` on the same database reads clocks
+PASS and ir, slack and electrical OPEN, each under its row; the other 23
+checks passed in run 2 unchanged, so the whole run stands at SIGNOFF OPEN.

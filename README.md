@@ -104,8 +104,8 @@ cases equal the generator's, the bench at both levels with coverage, the
 four-state reset simulation, the partition through global placement with its
 constraint, supply and floorplan checks and a scan shift through its five
 chains, `signoff run --early` on both levels, the top through its floorplan
-with its floorplan check, and the mutants at the top. A clean-clone trial took
-17 minutes.
+with its floorplan check, and the mutants at the top. Clean-clone trials took
+17 to 23 minutes.
 
 Other targets:
 
