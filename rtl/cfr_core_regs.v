@@ -2,9 +2,10 @@
 // A command from the bridge is decoded in one cycle, carried out in the next,
 // and the read word is gathered in the cycle after and answered one cycle later.
 // A pulse memory access of a disabled stage first waits until its generator is
-// idle, then takes one SRAM cycle and is answered from the output register
-// beside the SRAM. The read words come from every partition's corner of the
-// block, so they pass one register on the way to the answer.
+// idle, then passes a register beside the SRAM, takes one SRAM cycle and is
+// answered from the access read register beside the SRAM. The read words come
+// from every partition's corner of the block, so they pass one register on the
+// way to the answer.
 module cfr_core_regs #(parameter NGEN = 2) (
   input  wire                   coreclk,
   input  wire                   rst_n,
@@ -172,7 +173,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
   // bridge round trip older, so no new pulse can start after that check.
   reg [4*NGEN-1:0] generator_busy;
   reg memory_waiting;
-  reg [2:0] memory_phase;
+  reg [3:0] memory_phase;
   wire memory_issue;
 
   assign memory_issue = memory_waiting & ~(|(decode_memory & generator_busy));
@@ -182,7 +183,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
       generator_busy <= {MEMORIES{1'b0}};
       memory_waiting <= 1'b0;
       memory_access <= {MEMORIES{1'b0}};
-      memory_phase <= 3'd0;
+      memory_phase <= 4'd0;
     end else begin
       generator_busy <= stat_gen_busy;
       if (memory_start)
@@ -190,7 +191,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
       else if (memory_issue)
         memory_waiting <= 1'b0;
       memory_access <= {MEMORIES{memory_issue}} & decode_memory;
-      memory_phase <= {memory_phase[1:0], |memory_access};
+      memory_phase <= {memory_phase[2:0], |memory_access};
     end
 
   assign memory_write = command_write;
@@ -200,10 +201,11 @@ module cfr_core_regs #(parameter NGEN = 2) (
   reg [20:0] memory_word;
   integer memory_index;
 
+  // Only the accessed memory's word is nonzero, and only in its answer cycle.
   always @(*) begin
     memory_word = 21'd0;
     for (memory_index = 0; memory_index < MEMORIES; memory_index = memory_index + 1)
-      memory_word = memory_word | ({21{decode_memory[memory_index]}} & memory_read_data[21*memory_index +: 21]);
+      memory_word = memory_word | memory_read_data[21*memory_index +: 21];
   end
 
   // answer
@@ -235,14 +237,14 @@ module cfr_core_regs #(parameter NGEN = 2) (
     end else begin
       register_answer <= decode_valid & ~memory_start;
       register_ready <= register_answer;
-      response_valid <= register_ready | memory_phase[2];
+      response_valid <= register_ready | memory_phase[3];
     end
 
   // response_data is the held bus back to regclk and changes only with response_valid
   always @(posedge coreclk)
     if (register_ready)
       response_data <= decode_write ? 32'd0 : register_held;
-    else if (memory_phase[2])
+    else if (memory_phase[3])
       response_data <= decode_write ? 32'd0 : {11'd0, memory_held};
 
 endmodule

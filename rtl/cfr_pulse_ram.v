@@ -1,4 +1,4 @@
-// Pulse SRAM with its generator and register ports, and the output register beside it.
+// Pulse SRAM with its generator and register ports, and the registers beside it.
 module cfr_pulse_ram (
   input  wire        coreclk,
   input  wire        rst_n,
@@ -8,34 +8,62 @@ module cfr_pulse_ram (
   input  wire        access_write,
   input  wire [5:0]  access_addr,
   input  wire [20:0] access_data,
-  output reg  [20:0] read_data
+  output reg  [20:0] read_data,
+  output reg  [20:0] access_read_data
 );
 
+  // register access stage
+  // The register map sits up to 400 um away, so a register access takes one
+  // cycle to get here and one more to reach the SRAM.
+  reg access_valid;
+  reg access_write_held;
+  reg [5:0] access_addr_held;
+  reg [20:0] access_data_held;
+
+  always @(posedge coreclk)
+    if (!rst_n)
+      access_valid <= 1'b0;
+    else
+      access_valid <= access_enable;
+
+  always @(posedge coreclk) begin
+    access_write_held <= access_write;
+    access_addr_held <= access_addr;
+    access_data_held <= access_data;
+  end
+
+  // SRAM
+  // The register port is used only while the generator is idle, so a plain mux does.
   wire chip_enable;
   wire write_enable;
   wire [5:0] address;
   wire [20:0] sram_data;
-  reg read_pending;
 
-  // The register port is used only while the generator is idle, so a plain mux does.
-  assign chip_enable = generator_read | access_enable;
-  assign write_enable = access_enable & access_write;
-  assign address = access_enable ? access_addr : generator_addr;
+  assign chip_enable = generator_read | access_valid;
+  assign write_enable = access_valid & access_write_held;
+  assign address = access_valid ? access_addr_held : generator_addr;
 
   fakeram7_64x21 u_sram (
     .clk     (coreclk),
     .ce_in   (chip_enable),
     .we_in   (write_enable),
     .addr_in (address),
-    .wd_in   (access_data),
+    .wd_in   (access_data_held),
     .rd_out  (sram_data)
   );
 
+  // read registers
+  reg read_pending;
+  reg access_read_pending;
+
   always @(posedge coreclk)
-    if (!rst_n)
+    if (!rst_n) begin
       read_pending <= 1'b0;
-    else
+      access_read_pending <= 1'b0;
+    end else begin
       read_pending <= chip_enable & ~write_enable;
+      access_read_pending <= access_valid & ~access_write_held;
+    end
 
   // Reset keeps pm_data known before the first read, since the SRAM output is
   // undefined in every cycle that does not follow a read.
@@ -44,5 +72,15 @@ module cfr_pulse_ram (
       read_data <= 21'd0;
     else if (read_pending)
       read_data <= sram_data;
+
+  // The register read word stands for one cycle and is zero otherwise, so the
+  // core registers gather the eight memories with a plain OR.
+  always @(posedge coreclk)
+    if (!rst_n)
+      access_read_data <= 21'd0;
+    else if (access_read_pending)
+      access_read_data <= sram_data;
+    else
+      access_read_data <= 21'd0;
 
 endmodule

@@ -170,6 +170,7 @@ module cfr_top (
   wire [MEMORIES-1:0] pm_read;
   wire [6*MEMORIES-1:0] pm_addr;
   wire [21*MEMORIES-1:0] pm_data;
+  wire [21*MEMORIES-1:0] memory_read_data;
 
   cfr_core_regs #(.NGEN(NGEN)) u_core_regs (
     .coreclk              (coreclk),
@@ -202,7 +203,7 @@ module cfr_top (
     .memory_write         (memory_write),
     .memory_addr          (memory_addr),
     .memory_wdata         (memory_wdata),
-    .memory_read_data     (pm_data)
+    .memory_read_data     (memory_read_data)
   );
 
   // alignment
@@ -241,7 +242,8 @@ module cfr_top (
         .access_write   (memory_write),
         .access_addr    (memory_addr),
         .access_data    (memory_wdata),
-        .read_data      (pm_data[21*g +: 21])
+        .read_data      (pm_data[21*g +: 21]),
+        .access_read_data (memory_read_data[21*g +: 21])
       );
     end
   endgenerate

@@ -2,7 +2,7 @@
 // SRAM read register as cfr_pulse_ram builds it, over one shared memory array.
 //   CHECK 0: full output equivalence (every generator output; pm_read too for mutant 99)
 //   CHECK 1: the SRAM word is the same in both copies whenever the generator uses it,
-//            and in the cycle that the core registers answer a read from it
+//            and in the access read register when the core registers take it
 //   CHECK 2: in the original, a closed clock gate holds the idle state
 module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET = 16) (
   input  wire        coreclk,
@@ -55,10 +55,12 @@ module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET 
   endgenerate
 
   // pulse SRAM: one array, a read port per copy (cfr_pulse_ram around fakeram7_64x21,
-  // whose output is undefined after a cycle without a read)
+  // whose output is undefined after a cycle without a read). The access inputs are
+  // those at the SRAM, after cfr_pulse_ram's access register.
   reg  [20:0] memory [0:63];
   reg  [20:0] sram_a, sram_b;
   reg         pending_a, pending_b;
+  reg  [20:0] access_word_a, access_word_b;
   wire        write_enable = access_enable & access_write;
   wire        enable_a = read_a | access_enable;
   wire        enable_b = read_b | access_enable;
@@ -97,6 +99,8 @@ module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET 
     idle_history <= {idle_history[0], !active_a};
     access_history <= {access_history[2:0], access_enable};
     read_history <= {read_history[0], access_enable & !access_write};
+    access_word_a <= !rst_n ? 21'd0 : read_history[0] ? sram_a : 21'd0;
+    access_word_b <= !rst_n ? 21'd0 : read_history[0] ? sram_b : 21'd0;
     if (rst_n) out_of_reset <= 1'b1;
     if (out_of_reset && rst_n && probe_a[0]) pulse_seen <= 1'b1;
     if (out_of_reset && !rst_n && busy_a) cut_pulse <= 1'b1;
@@ -120,7 +124,7 @@ module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET 
       if (CHECK == 1) begin
         assert (busy_a == busy_b && active_a == active_b && addr_a == addr_b);
         if (probe_a[1]) assert (data_a == data_b);
-        if (read_history[1]) assert (data_a == data_b);
+        if (read_history[1]) assert (data_a == data_b && access_word_a == access_word_b);
       end
       if (CHECK == 3) begin
         // reachability of what the checks rely on: a word in use, a read answered
