@@ -173,7 +173,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
   // bridge round trip older, so no new pulse can start after that check.
   reg [4*NGEN-1:0] generator_busy;
   reg memory_waiting;
-  reg [3:0] memory_phase;
+  reg [4:0] memory_phase;
   wire memory_issue;
 
   assign memory_issue = memory_waiting & ~(|(decode_memory & generator_busy));
@@ -183,7 +183,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
       generator_busy <= {MEMORIES{1'b0}};
       memory_waiting <= 1'b0;
       memory_access <= {MEMORIES{1'b0}};
-      memory_phase <= 4'd0;
+      memory_phase <= 5'd0;
     end else begin
       generator_busy <= stat_gen_busy;
       if (memory_start)
@@ -191,21 +191,39 @@ module cfr_core_regs #(parameter NGEN = 2) (
       else if (memory_issue)
         memory_waiting <= 1'b0;
       memory_access <= {MEMORIES{memory_issue}} & decode_memory;
-      memory_phase <= {memory_phase[2:0], |memory_access};
+      memory_phase <= {memory_phase[3:0], |memory_access};
     end
 
   assign memory_write = command_write;
   assign memory_addr = command_addr[5:0];
   assign memory_wdata = command_wdata[20:0];
 
-  reg [20:0] memory_word;
-  integer memory_index;
-
   // Only the accessed memory's word is nonzero, and only in its answer cycle.
+  // The words are gathered first in each channel between the partitions, where
+  // that channel's memories stand, and the channel words then in the strip
+  // below. No wire runs from one channel to the next across a partition.
+  reg [21*4-1:0] channel_memory_or;
+  reg [21*4-1:0] channel_memory_word;
+  reg [20:0] memory_word;
+  integer gather_channel;
+  integer gather_memory;
+  integer word_channel;
+
+  always @(*) begin
+    channel_memory_or = {21*4{1'b0}};
+    for (gather_channel = 0; gather_channel < 4; gather_channel = gather_channel + 1)
+      for (gather_memory = 0; gather_memory < NGEN; gather_memory = gather_memory + 1)
+        channel_memory_or[21*gather_channel +: 21] = channel_memory_or[21*gather_channel +: 21]
+          | memory_read_data[21*(NGEN*gather_channel + gather_memory) +: 21];
+  end
+
+  always @(posedge coreclk)
+    channel_memory_word <= channel_memory_or;
+
   always @(*) begin
     memory_word = 21'd0;
-    for (memory_index = 0; memory_index < MEMORIES; memory_index = memory_index + 1)
-      memory_word = memory_word | memory_read_data[21*memory_index +: 21];
+    for (word_channel = 0; word_channel < 4; word_channel = word_channel + 1)
+      memory_word = memory_word | channel_memory_word[21*word_channel +: 21];
   end
 
   // answer
@@ -237,14 +255,14 @@ module cfr_core_regs #(parameter NGEN = 2) (
     end else begin
       register_answer <= decode_valid & ~memory_start;
       register_ready <= register_answer;
-      response_valid <= register_ready | memory_phase[3];
+      response_valid <= register_ready | memory_phase[4];
     end
 
   // response_data is the held bus back to regclk and changes only with response_valid
   always @(posedge coreclk)
     if (register_ready)
       response_data <= decode_write ? 32'd0 : register_held;
-    else if (memory_phase[3])
+    else if (memory_phase[4])
       response_data <= decode_write ? 32'd0 : {11'd0, memory_held};
 
 endmodule

@@ -26,11 +26,14 @@ module cfr_pulse_ram (
     else
       access_valid <= access_enable;
 
-  always @(posedge coreclk) begin
-    access_write_held <= access_write;
-    access_addr_held <= access_addr;
-    access_data_held <= access_data;
-  end
+  // Loaded only for this memory's own access. Loaded every cycle, the eight
+  // copies were equal and synthesis merged them into one.
+  always @(posedge coreclk)
+    if (access_enable) begin
+      access_write_held <= access_write;
+      access_addr_held <= access_addr;
+      access_data_held <= access_data;
+    end
 
   // SRAM
   // The register port is used only while the generator is idle, so a plain mux does.
