@@ -15,6 +15,10 @@
 
 namespace eval scan_stitch {
   variable band 5.4
+  # Set by a level with hardened blocks in it: the top of the strip below
+  # them and the right edges of the blocks, in microns
+  variable strip_top ""
+  variable dividers {}
 }
 
 # Name of the port at the root of an instance's clock net, traced back through
@@ -83,11 +87,66 @@ proc scan_stitch::second_stage_name {name} {
   return ""
 }
 
+# Orders units along the strip below the hardened blocks, and up each channel
+# between them as the strip passes it. A chain link never runs from one channel
+# to the next, since no wire crosses a block.
+proc scan_stitch::by_channel {units} {
+  variable strip_top
+  variable dividers
+  set items {}
+  set channels [dict create]
+  foreach unit $units {
+    lassign [location [lindex $unit 0]] x y
+    if {$y < $strip_top} {
+      lappend items [list $x [list $unit]]
+      continue
+    }
+    set channel 0
+    foreach right $dividers {
+      if {$x > $right} {
+        incr channel
+      }
+    }
+    dict lappend channels $channel [list $x $y $unit]
+  }
+  dict for {channel members} $channels {
+    set x 0
+    foreach member $members {
+      set x [expr {$x + [lindex $member 0]}]
+    }
+    set climbing {}
+    foreach member [lsort -real -index 1 $members] {
+      lappend climbing [lindex $member 2]
+    }
+    lappend items [list [expr {$x / [llength $members]}] $climbing]
+  }
+  # Out along every other item and back along the rest, so that both chain
+  # ends lie at the west edge with the scan ports
+  set items [lsort -real -index 0 $items]
+  set outward {}
+  set back {}
+  foreach {first second} $items {
+    lappend outward $first
+    if {$second ne ""} {
+      set back [linsert $back 0 $second]
+    }
+  }
+  set ordered {}
+  foreach item [concat $outward $back] {
+    lappend ordered {*}[lindex $item 1]
+  }
+  return $ordered
+}
+
 # Orders units (lists of instances) by the climbing and descending bands
 proc scan_stitch::serpentine {units} {
   variable band
+  variable strip_top
   if {![llength $units]} {
     return {}
+  }
+  if {$strip_top ne ""} {
+    return [by_channel $units]
   }
   set xs {}
   foreach unit $units {

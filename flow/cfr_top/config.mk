@@ -56,6 +56,7 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/post_gpl.tcl
+export SCAN_ENABLE_FANOUT = 24
 
 # GDS: the partition's own layout goes in; the pulse SRAMs have only an abstract
 export ADDITIONAL_GDS = $(CHANNEL_GDS)
@@ -74,6 +75,19 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_max_diameter 40 -obstruction_aware -balance_levels \
   -buf_list "BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL"
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/cts_pre.tcl
+# Registers in the channels hang on chains of buffers up from the south strip
+export SPINE_BUFFER = BUFx12f_ASAP7_75t_SL
+export SPINE_STEP = 40
+# Clock balance after the tree (cts_post.tcl). The partition's flops arrive
+# about 200 ps after its clock pin at SS (the partition's own clock report,
+# 204.5 ps mean, and 187 to 207 ps in the top's flat report of top-eco-1).
+export CHANNEL_CLOCK_LATENCY = 200
+export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
+export CLOCK_DELAY_STEP = 15
+export CLOCK_BALANCE_TOLERANCE = 10
+# Nets that reach into more than one channel get a buffer at each channel's
+# foot (channel_split.tcl), after the clock tree and in each ECO round
+export CHANNEL_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
 export POST_CTS_TCL = $(TOP_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export SKIP_REPORT_METRICS = 1
@@ -84,6 +98,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The routed nets' slews and hold are repaired by an ECO ahead of the fill
 export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/eco.tcl
 export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export ECO_HOLD_MARGIN = 10
+export ECO_HOLD_MARGIN = 15
+export ECO_SLEW_MARGIN = 20
+export ECO_ROUNDS = 2
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
