@@ -4,7 +4,16 @@
 //   CHECK 1: the SRAM word is the same in both copies whenever the generator uses it,
 //            and in the access read register when the core registers take it
 //   CHECK 2: in the original, a closed clock gate holds the idle state
-module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET = 16) (
+//   CHECK 4: busy, active and parity_bad the same in every cycle, every read of the
+//            original also made by the mutant, and pulse_data the same from SETTLE
+//            cycles after each reset
+// In CHECK 4 both copies take the same free multiplier outputs once the first reset has
+// ended, which is sound because the check also shows that from then on their multiplier
+// inputs agree whenever a product is used.
+// Mutant 100 keeps its gate shut through a reset of an idle generator, so what it held
+// stays on pulse_data until two cycles after the reset. At the top, tx_valid stays low
+// far longer than that after a core reset, so no valid word can carry the difference.
+module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET = 16, parameter SETTLE = 3) (
   input  wire        coreclk,
   input  wire        rst_n,
   input  wire        grant,
@@ -17,20 +26,30 @@ module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET 
   input  wire [5:0]  access_addr,
   input  wire [20:0] access_data,
   input  wire [20:0] idle_a,
-  input  wire [20:0] idle_b
+  input  wire [20:0] idle_b,
+  input  wire [335:0] multiplier_outputs,
+  input  wire [335:0] early_outputs
 );
 
   wire        busy_a, busy_b, active_a, active_b, read_a, read_b, bad_a, bad_b;
   wire [5:0]  addr_a, addr_b;
   wire [67:0] pulse_a, pulse_b;
   wire [63:0] probe_a, probe_b;
+  reg         out_of_reset = 1'b0;
   reg  [20:0] data_a, data_b;
 
-  gen_orig u_a (.coreclk(coreclk), .rst_n(rst_n), .scan_en(1'b0), .grant(grant), .peak_lane(peak_lane),
-    .shape(shape), .scale_i(scale_i), .scale_q(scale_q), .busy(busy_a), .active(active_a), .pm_read(read_a),
-    .pm_addr(addr_a), .pm_data(data_a), .parity_bad(bad_a), .pulse_data(pulse_a), .probe(probe_a));
-
   generate
+    if (CHECK == 4) begin : original
+      gen_orig_shared u_a (.coreclk(coreclk), .rst_n(rst_n), .scan_en(1'b0), .grant(grant), .peak_lane(peak_lane),
+        .shape(shape), .scale_i(scale_i), .scale_q(scale_q), .busy(busy_a), .active(active_a), .pm_read(read_a),
+        .pm_addr(addr_a), .pm_data(data_a), .parity_bad(bad_a), .pulse_data(pulse_a), .probe(probe_a),
+        .multiplier_outputs(multiplier_outputs));
+    end else begin : original
+      gen_orig u_a (.coreclk(coreclk), .rst_n(rst_n), .scan_en(1'b0), .grant(grant), .peak_lane(peak_lane),
+        .shape(shape), .scale_i(scale_i), .scale_q(scale_q), .busy(busy_a), .active(active_a), .pm_read(read_a),
+        .pm_addr(addr_a), .pm_data(data_a), .parity_bad(bad_a), .pulse_data(pulse_a), .probe(probe_a));
+    end
+
     if (MUTANT == 1) begin : m
       gen_m1 u_b (.coreclk(coreclk), .rst_n(rst_n), .scan_en(1'b0), .grant(grant), .peak_lane(peak_lane),
         .shape(shape), .scale_i(scale_i), .scale_q(scale_q), .busy(busy_b), .active(active_b), .pm_read(read_b),
@@ -43,6 +62,11 @@ module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET 
       gen_bad u_b (.coreclk(coreclk), .rst_n(rst_n), .scan_en(1'b0), .grant(grant), .peak_lane(peak_lane),
         .shape(shape), .scale_i(scale_i), .scale_q(scale_q), .busy(busy_b), .active(active_b), .pm_read(read_b),
         .pm_addr(addr_b), .pm_data(data_b), .parity_bad(bad_b), .pulse_data(pulse_b), .probe(probe_b));
+    end else if (MUTANT == 100) begin : m
+      gen_m100_shared u_b (.coreclk(coreclk), .rst_n(rst_n), .scan_en(1'b0), .grant(grant), .peak_lane(peak_lane),
+        .shape(shape), .scale_i(scale_i), .scale_q(scale_q), .busy(busy_b), .active(active_b), .pm_read(read_b),
+        .pm_addr(addr_b), .pm_data(data_b), .parity_bad(bad_b), .pulse_data(pulse_b), .probe(probe_b),
+        .multiplier_outputs(out_of_reset ? multiplier_outputs : early_outputs));
     end else if (MUTANT == 99) begin : m
       gen_m99 u_b (.coreclk(coreclk), .rst_n(rst_n), .scan_en(1'b0), .grant(grant), .peak_lane(peak_lane),
         .shape(shape), .scale_i(scale_i), .scale_q(scale_q), .busy(busy_b), .active(active_b), .pm_read(read_b),
@@ -89,9 +113,9 @@ module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET 
   reg [1:0] idle_history = 2'b00;
   reg [3:0] access_history = 4'd0;
   reg [1:0] read_history = 2'd0;
-  reg       out_of_reset = 1'b0;
   reg       pulse_seen = 1'b0;
   reg       cut_pulse = 1'b0;
+  reg [1:0] settled_cycles = 2'd0;
 
   always @(posedge coreclk) begin
     initialised <= 1'b1;
@@ -104,6 +128,7 @@ module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET 
     if (rst_n) out_of_reset <= 1'b1;
     if (out_of_reset && rst_n && probe_a[0]) pulse_seen <= 1'b1;
     if (out_of_reset && !rst_n && busy_a) cut_pulse <= 1'b1;
+    settled_cycles <= !rst_n ? 2'd0 : (settled_cycles == 2'd3 ? 2'd3 : settled_cycles + 2'd1);
   end
 
   always @(*) begin
@@ -137,6 +162,16 @@ module harness #(parameter MUTANT = 1, parameter CHECK = 1, parameter MIN_RESET 
       if (CHECK == 2) begin
         if (!probe_a[2]) assert (probe_a[3]);
       end
+      if (CHECK == 4) begin
+        if (settled_cycles >= SETTLE) assert (pulse_a == pulse_b);
+        if (read_history[1]) assert (access_word_a == access_word_b);
+      end
+    end
+    if (CHECK == 4 && out_of_reset) begin
+      assert (busy_a == busy_b && active_a == active_b && bad_a == bad_b);
+      if (probe_a[0] || probe_b[0]) assert (probe_a[63:11] == probe_b[63:11]);
+      if (read_a) assert (read_b && addr_a == addr_b);
+      if (read_b && !read_a) assert (!busy_a);
     end
   end
 

@@ -56,8 +56,28 @@ mutants = [
     ("gen_bad", "      pm_read <= (slot < 5'd15);", "      pm_read <= (slot < 5'd14);"),
     # 99: rst_n stuck at 0 in the clock enable
     ("gen_m99", "wire clock_enable = !rst_n || grant || active;", "wire clock_enable = 1'b1 || grant || active;"),
+    # top's 100: rst_n inverted in the clock enable
+    ("gen_m100", "wire clock_enable = !rst_n || grant || active;", "wire clock_enable = rst_n || grant || active;"),
 ]
+
+# The same copies with the multipliers' outputs taken from a port, so that a harness
+# can give both copies the same free values. Only sound where the harness also shows
+# that the copies' multiplier inputs agree whenever a product is used.
+def shared(text):
+    blocks = re.findall(r"      cfr_multiplier #\(.*?\n      \);\n", text, re.S)
+    assert len(blocks) == 2 and "u_high" in blocks[0] and "u_low" in blocks[1]
+    text = text.replace(blocks[0], """      assign high_sum = multiplier_outputs[84*term +: 21];
+      assign high_carry = multiplier_outputs[84*term + 21 +: 21];
+""")
+    text = text.replace(blocks[1], """      assign low_sum = multiplier_outputs[84*term + 42 +: 21];
+      assign low_carry = multiplier_outputs[84*term + 63 +: 21];
+""")
+    return text.replace("  output wire [63:0] probe\n);", "  output wire [63:0] probe,\n  input  wire [335:0] multiplier_outputs\n);")
+
 with open("generators.v", "w") as out:
     for name, old, new in mutants:
         out.write(variant(name, old, new) + "\n")
+    for name, old, new in mutants:
+        if name in ("gen_orig", "gen_m100"):
+            out.write(shared(variant(name + "_shared", old, new)) + "\n")
 print("wrote generators.v")

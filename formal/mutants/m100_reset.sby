@@ -1,0 +1,17 @@
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read -formal generators.v
+read -formal stub_multiplier.v
+read -formal harness.sv
+chparam -set MUTANT 100 -set CHECK 4 -set MIN_RESET 16 -set SETTLE 3 harness
+prep -top harness
+
+[files]
+generators.v
+harness.sv
+stub_multiplier.v
