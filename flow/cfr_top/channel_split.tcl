@@ -79,6 +79,85 @@ proc channel_split::pin_region {iterm} {
   return [region [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Buffers that placement and repair strung along a net
+proc channel_split::is_repair_buffer {inst} {
+  return [expr {[string match BUF* [[$inst getMaster] getName]]
+    && [regexp {^(place|wire|rebuffer|split|max_length|load_slew)[0-9]+$} [$inst getName]]}]
+}
+
+proc channel_split::tree {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repair_buffer $inst]} {
+      lappend buffers $inst
+      lassign [tree [[$inst findITerm Y] getNet]] more_loads more_buffers
+      lappend loads {*}$more_loads
+      lappend buffers {*}$more_buffers
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+# Placement buffers a net that spreads over several channels as a chain from
+# channel to channel, so that after a split the signal still climbs every
+# channel in turn. Such trees are taken apart first, and repair builds a tree
+# in each channel after the split.
+proc channel_split::flatten {} {
+  set block [ord::get_db_block]
+  outline $block
+  set trees 0
+  set removed 0
+  set roots {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getBTerms]]} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [is_repair_buffer [$driver getInst]]} continue
+    if {[regexp {^(clk|clock_|spine_|sram_clock_)} [[$driver getInst] getName]]} continue
+    lassign [tree $net] loads buffers
+    if {![llength $buffers]} continue
+    set regions [list [pin_region $driver]]
+    foreach iterm $loads {
+      lappend regions [pin_region $iterm]
+    }
+    set regions [lsort -unique [lsearch -all -inline -not -exact $regions strip]]
+    if {[llength $regions] >= 2} {
+      lappend roots [$net getName]
+    }
+  }
+
+  # Taken apart only once every tree is known, since the inner nets go
+  foreach name $roots {
+    set net [$block findNet $name]
+    lassign [tree $net] loads buffers
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set inner {}
+    foreach buffer $buffers {
+      lappend inner [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+    }
+    foreach inner_net $inner {
+      odb::dbNet_destroy $inner_net
+    }
+    incr trees
+    incr removed [llength $buffers]
+  }
+  puts "channel_split.tcl: $removed buffers taken out of $trees nets that spread over several channels"
+}
+
 proc channel_split::run {master_name} {
   variable strip_top
   set block [ord::get_db_block]

@@ -85,6 +85,7 @@ export CHANNEL_CLOCK_LATENCY = 200
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 15
 export CLOCK_BALANCE_TOLERANCE = 10
+export CLOCK_LEAF_SPAN = 60
 # Nets that reach into more than one channel get a buffer at each channel's
 # foot (channel_split.tcl), after the clock tree and in each ECO round
 export CHANNEL_SPLIT_BUFFER = BUFx6f_ASAP7_75t_L
@@ -98,8 +99,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The routed nets' slews and hold are repaired by an ECO ahead of the fill
 export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/eco.tcl
 export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export ECO_SETUP_MARGIN = 0
 export ECO_HOLD_MARGIN = 15
 export ECO_SLEW_MARGIN = 20
 export ECO_ROUNDS = 2
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+# Timing repair would take out the buffers that split nets between channels
+export SKIP_BUFFER_REMOVAL = 1

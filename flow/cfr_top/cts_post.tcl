@@ -1,9 +1,60 @@
 # After the clock tree: SRAM clocks on the register tree, then timing repair
 
+# Wide leaves
+# A few leaves of the register tree came out over 100 um wide along the strip,
+# and their far registers saw 80 ps of clock slew at TT against 60 ps. Such a
+# leaf gets a second buffer of the same kind for its eastern or northern half.
+set block [ord::get_db_block]
+set leaf_limit [expr {round($::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
+set leaves {}
+foreach net [$block getNets] {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [regexp {^clkbuf_leaf_.*_regs$|__f_spine} [[$iterm getInst] getName]]} {
+      lappend leaves [list $net [$iterm getInst]]
+    }
+  }
+}
+set leaf_splits 0
+foreach entry $leaves {
+  lassign $entry net leaf
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $leaf_limit} continue
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
+  set name "[$leaf getName]_half"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set half_net [odb::dbNet_create $block ${name}_net]
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $half_net
+  set sum_x 0
+  set sum_y 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $half_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  incr leaf_splits
+}
+puts "cts_post.tcl: $leaf_splits leaves wider than $::env(CLOCK_LEAF_SPAN) um split in two"
+
 # Each SRAM's clock pin joins the leaf net of the nearest flop on its clock that
 # no clock gate drives.
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
-set block [ord::get_db_block]
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -168,9 +219,13 @@ dict for {name group} [clock_groups] {
 }
 puts "cts_post.tcl: $::delay_count clock delay buffers"
 
-# Nets between channels get their buffers in the strip before timing repair
+# Nets between channels get their buffers in the strip, and the longer nets
+# that this shows are buffered, before timing repair
 source [file join [file dirname [info script]] channel_split.tcl]
+channel_split::flatten
 channel_split::run $::env(CHANNEL_SPLIT_BUFFER)
+estimate_parasitics -placement
+repair_design_helper
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

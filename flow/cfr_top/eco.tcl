@@ -1,5 +1,5 @@
-# ECO on the routed top, before the fill: slew and hold repair on extracted
-# parasitics, then the signal nets routed again
+# ECO on the routed top, before the fill: slew, setup and hold repair on
+# extracted parasitics, then the signal nets routed again
 #
 # Repair after global route stops the top with GRT-0232, so the routed nets
 # still carry the slews and hold misses that the placement estimates missed.
@@ -27,17 +27,23 @@ proc eco_extract {} {
 proc eco_violations {} {
   set slews [sta::max_slew_violation_count]
   set caps [sta::max_capacitance_violation_count]
+  set setup [sta::endpoint_violation_count max]
   set hold [sta::endpoint_violation_count min]
-  puts "eco.tcl: $slews slew, $caps capacitance and $hold hold violations"
-  return [expr {$slews + $caps + $hold}]
+  puts "eco.tcl: $slews slew, $caps capacitance, $setup setup and $hold hold violations"
+  return [expr {$slews + $caps + $setup + $hold}]
 }
 
 # The route after the repair is a new one, and some nets come out longer than
 # those that were repaired, so the repair leaves a margin.
 proc eco_round {} {
   set block [ord::get_db_block]
-  channel_split::run $::env(CHANNEL_SPLIT_BUFFER)
+  # The split nets have no extracted parasitics. Once no net reaches across a
+  # partition, the placement estimates hold, so they stand in for this round.
+  if {[channel_split::run $::env(CHANNEL_SPLIT_BUFFER)] > 0} {
+    estimate_parasitics -placement
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
   detailed_placement
   check_placement -verbose
@@ -60,12 +66,13 @@ proc eco_round {} {
 }
 
 # Rounds
-eco_extract
-eco_violations
+# Extraction drops the detailed router's patches, so it never follows the
+# last route: sign-off found 9,849 M2 min-area shapes in a database that was
+# extracted after it (top-trial-2).
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   puts "eco.tcl: round $round"
-  eco_round
   eco_extract
-  if {[eco_violations] == 0} break
+  eco_violations
+  eco_round
 }
 file delete $::eco_spef
