@@ -179,12 +179,12 @@ proc channel_split::run {master_name} {
     }
     if {$driver eq ""} continue
     if {[regexp {^(clk|clock_|spine_|sram_clock_)} [[$driver getInst] getName]]} continue
-    # A net within one channel and the strip needs nothing, and neither does
-    # the net into a split buffer's loads
+    # A split buffer's own net already lies in its channel and the strip
+    if {[string match channel_split_* [[$driver getInst] getName]]} continue
     set home [pin_region $driver]
-    set channels [lsort -unique [lsearch -all -inline -not -exact [concat $home [dict keys $loads]] strip]]
-    if {[llength $channels] < 2} continue
-    set away [lsearch -all -inline -not -exact $channels $home]
+    set away [lsearch -all -inline -not -exact [dict keys $loads] strip]
+    set away [lsearch -all -inline -not -exact $away $home]
+    if {![llength $away]} continue
     incr nets
     foreach channel $away {
       while {[$block findInst "channel_split_$::channel_split_count"] ne "NULL"} {
