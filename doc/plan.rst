@@ -328,6 +328,24 @@ signals on every layer. The south strip, about 14 um tall, carries every
 east-west connection of the top, because a partition blocks M1 to M6 and the
 top's only layer above it, M7, is vertical.
 
+The top's registers and bridge sit in the south strip, up to 400 um of wire
+from the upper SRAMs, so a register access to a pulse memory is pipelined for
+the distance. The access passes a register beside its SRAM, loaded only for
+that memory's access, and a register read is answered by a word of the SRAM's
+own that is zero outside its answer cycle. The words are ORed within each
+channel into a register there, and the four channel words are ORed in the
+strip, so no read-word wire has to run from one channel to the next.
+
+The same holds for every other net of the top: a wire from one channel to the
+next runs down to the strip and up again, two to three times as long as the
+straight line that placement, repair and the estimates assume, and no buffer
+can stand on the partition between. So, after the clock tree and again in
+each round of the routed top's ECO, a net that reaches into more than one
+channel is split: placement's buffer tree on it is taken apart, and the net
+gets a buffer in the strip at the foot of each channel it reaches, which
+drives its loads there. Every net then lies in one channel and the strip,
+where the straight line is the route, and repair builds its trees from there.
+
 Inside a partition data flows north to south: link capture and the elastic
 buffer at the north end, stage 1 and stage 2 below, and the prediction, clip
 and output registers at the south end. The buffer's write and read sides abut,
@@ -354,7 +372,7 @@ grid) the channels are 11.61 um wide, and the block is 439.6 x 218.7 um
 column keep their widths while the partitions grew.
 
 Routed, the partition holds 78,876 cells (9,847 um2 of cell area, 56.9% of
-its core) and the top 8,084 of its own, so the partition outline above gives
+its core) and the top 11,454 of its own (top-route-3), so the partition outline above gives
 the 58% target with a little room, and the block stays 439.6 x 218.7 um
 (96,140 um2). These are the figures to add to the limits at RTL freeze.
 
@@ -368,14 +386,31 @@ budgets count from the mean clock arrival, so the constraints are read again
 once the tree exists and repair follows. In the routed partition coreclk
 arrives at 181 to 222 ps at SS (41 ps skew) and rxclk at 87 to 95 ps.
 
-At the top the tree builder starts each partition's clock pin early by the
-insertion delay its view carries, and builds the register tree with buffers
-every 40 um, clusters of at most 40 um, around the partitions and with
-balanced levels. The pulse SRAMs leave the tree while it is built and join the
-leaf of the nearest register afterwards, so that they are not put on the
-partitions' early macro tree. This does not yet meet the 100 ps across the
-block: the top's registers lie in clusters across the whole block, and the
-SRAMs inherit their leaves' spread (see the README's open items).
+At the top, wires cannot run from one channel to the next across a
+partition, and the tree builder does not know it. Left to itself it fed the
+registers beside the upper SRAMs through clock wires that went down to the
+south strip and up the next channel, and the top's registers arrived anywhere
+from 258 to 504 ps (top-eco-1). So the top's tree is built in three steps:
+
+1. Before the tree, each cluster of coreclk registers in a channel (one below
+   and one above the middle of each channel) gets a chain of SLVT buffers,
+   one every 40 um, up the channel from the south strip. The tree builder sees
+   the chain's first buffer as a sink in the strip and builds the cluster's
+   own tree below the last one. The pulse SRAMs leave the tree while it is
+   built.
+2. After the tree, a leaf wider than 60 um gets a second buffer for its far
+   half, since the registers at the end of a 102 um leaf saw 80 ps of clock
+   slew at TT against 60 ps (top-trial-2). Each SRAM gets a clock buffer of
+   its own beside the leaf buffer of its nearest register.
+3. Every group of sinks is then balanced to the latest one: each leaf buffer's
+   registers and SRAMs, and each partition, whose flops arrive about 200 ps
+   after its clock pin at SS. A group that arrives early gets a chain of
+   BUFx2 delay buffers ahead of its leaf buffer or partition pin, until every
+   group lies within 10 ps of the latest.
+
+In the routed top (top-route-3), flat timing puts every coreclk register of
+the block between 309.2 and 380.0 ps at SS, 70.8 ps of skew against 100 ps,
+and within 49.3 ps at FF.
 
 Power
 -----
@@ -385,6 +420,18 @@ and M6 straps, with its supply pins on M6. The top adds M5 and M6 straps in its
 own area and M7 straps over everything, landing on the partitions' M6, and its
 supply pins are the M7 straps. The 3% static drop limit is shared, 2.0% for the
 top and 1.0% for the partition, and each SRAM counts 1.5 mW.
+
+Sign-off charges each SRAM about 4.9 mW (7 mA), and with only the regular
+10.8 um pattern of M7 straps the SRAMs dropped 4.2% on VDD and 3.3% on VSS
+(top-eco-1). Most of it was in the one M7 strap over an SRAM, between the
+chip's M8 rail 7 um away and the M6 straps, and the rest in the two M6 straps
+that crossed each SRAM. So each SRAM column gets extra full-height M7 straps
+over the macro, to three VDD straps and one VSS strap in all (one M8 VSS rail
+crosses every SRAM, while the upper SRAMs lie up to 7 um from a VDD rail), and
+the SRAM grid has M6 straps at a 1.08 um pitch over the macro, joined to every
+M7 strap above. The routed top drops 1.14% on VDD and 1.40% on VSS
+(top-route-3).
+The extra straps take 26 to 45 of the roughly 181 M7 tracks of a channel.
 
 Scan
 ----
@@ -411,7 +458,16 @@ are cut into four strips of equal count from west to east, and each chain
 climbs the west half of its strip and comes down the east half, so that every
 link is short. A synchronizer's first stage is always followed by its own
 second stage. The top's RTL joins the partition chains, so only chains 8 and
-9 are stitched at the top.
+9 are stitched at the top. There no link may run from one channel to the next,
+so chain 8 runs east along the south strip through every other register or
+channel cluster, climbs each channel's cluster where it passes it, and comes
+back west through the rest, ending beside its ports on the west edge.
+
+The top's ``scan_en`` reaches about 1,200 flops and the four partitions.
+Repair strung it into a chain of 20 buffers (about 3.1 ns at SS), so it gets
+a tree after global placement instead: one BUFx4f for each cluster of at most
+24 loads within 40 um, and one BUFx12f for each 160 um of the strip and each
+80 um of a channel.
 
 In func, ``scan_en`` is 0 and every scan flop takes D, so the chain data is
 never read. The top's func constraints drop the paths from ``scan_in``, to

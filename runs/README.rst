@@ -28,6 +28,11 @@ channel-route-2   GDS, sign-off      +15.7      0          +8.2       0        0
 review-ngen4      global route       n/a        n/a        n/a        0        n/a    n/a       n/a
 top-route-2       GDS, sign-off      -460.8     -13,620    -109.8     0        0      8,084     1,068
 top-eco-1         GDS, sign-off      -508.4     -18,350    -21.5      0        0      9,993     see record
+top-trial-1       route, sign-off    -474.1     -29,310    +7.7       0        n/a    n/a       n/a
+top-trial-2       GDS, sign-off      -529.8     -27,720    +3.6       0        n/a    n/a       1,463
+top-trial-3       ECO round 1        n/a        n/a        n/a        0        n/a    n/a       n/a
+top-trial-4       ECO round 2        n/a        n/a        n/a        0        n/a    n/a       n/a
+top-route-3       GDS, sign-off      -124.6     -3,499     -5.2       0        0      11,454    see record
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -40,10 +45,13 @@ routed partition; top-cts-1, top-cts-2 and top-route-1 ran on the partition's
 clock-tree views and are estimates. review-ngen4 is the design review's
 global route at NGEN 4 (``make review-ngen4``). top-route-2 and top-eco-1 are
 the top on the routed partition's views, before and after the ECO ahead of
-the fill, judged by sign-off's whole run.
+the fill, judged by sign-off's whole run. The top-trial runs and top-route-3
+are recorded together in ``top-route-3.rst``; top-trial-1 was judged by
+sign-off's timing and electrical checks alone, on its routed database.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
-``signoff-channel.rst``, ``top-cts-1.rst``, ``top-route-2.rst``, ``review-ngen4.rst``.
+``signoff-channel.rst``, ``top-cts-1.rst``, ``top-route-2.rst``, ``review-ngen4.rst``,
+``top-route-3.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png``, ``layout_top_route.png``, ``review_ngen4_keepout.png``.

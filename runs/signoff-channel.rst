@@ -69,3 +69,13 @@ Coverage                        100% lines, 100% branches
 Not judged by this run: flat timing with the top, the skew and insertion
 targets across the block, and the scan shift simulation; those are the
 project's own scripts (README).
+
+signoff-channel-4
+-----------------
+
+The RTL of the register accesses to the pulse memories changed after this
+run (2290d2f), in ``cfr_pulse_ram.v`` and ``cfr_core_regs.v``, which the
+partition's bench and design list but its netlist does not hold. The top's
+level check then refused the partition's report, so the whole run was
+repeated on the same database with the RTL of 2290d2f: SIGNOFF PASS, 26
+checks, with the figures above (setup +15.7 ps, hold +8.2 ps, 21.07 mW).

@@ -10,7 +10,7 @@ cfr_channel,exceptions,18
 cfr_channel,hold_slack_ns,0.008214
 cfr_channel,max_delays_ns,0.6
 cfr_channel,period_ns,0.8138
-cfr_channel,power_mw,21.0891
+cfr_channel,power_mw,21.0715
 cfr_channel,setup_slack_ns,0.015668
 cfr_channel,synth_cells,73959
 cfr_channel,timed_endpoints,30366
@@ -18,16 +18,16 @@ cfr_channel,wire_length_um,244310
 cfr_top,bench_latency_spread_cycles,0
 cfr_top,bench_release_latency_cycles,53
 cfr_top,bench_samples_per_cycle,2
-cfr_top,cell_area_um2,1208.52
+cfr_top,cell_area_um2,1554.78
 cfr_top,core_area_um2,95469
 cfr_top,die_area_um2,96140.5
 cfr_top,excepted_endpoints,336
 cfr_top,exceptions,19
-cfr_top,hold_slack_ns,-0.021457
+cfr_top,hold_slack_ns,-0.005167
 cfr_top,max_delays_ns,0.6
 cfr_top,period_ns,0.8138
-cfr_top,power_mw,127.998
-cfr_top,setup_slack_ns,-0.50835
-cfr_top,synth_cells,5889
-cfr_top,timed_endpoints,7073
-cfr_top,wire_length_um,163398
+cfr_top,power_mw,130.578
+cfr_top,setup_slack_ns,-0.124586
+cfr_top,synth_cells,7131
+cfr_top,timed_endpoints,9049
+cfr_top,wire_length_um,148164
