@@ -2,9 +2,9 @@
 module cfr_channel_regs (
   input  wire        coreclk,
   input  wire        rst_n,
-  input  wire        select,
-  input  wire        write,
-  input  wire [6:0]  offset,
+  input  wire        command,
+  input  wire        command_write,
+  input  wire [3:0]  command_offset,
   input  wire [31:0] wdata,
   input  wire        memory_refused,
   input  wire        status_clear,
@@ -30,6 +30,31 @@ module cfr_channel_regs (
   localparam STATUS = 4;
   localparam CLIP_COUNT = 5;
   localparam DROP_COUNT = 6;
+
+  // Decode of this channel's commands. The register map decodes in the strip
+  // below the partitions, and from its single decode registers the write
+  // enables and the read mux of the channel farthest out were 124.6 ps short
+  // of a core cycle in the top's sign-off timing (top-route-3). Each channel
+  // now decodes its own command into registers beside its own, in the same
+  // cycle as the register map. The offset and write registers load only on
+  // this channel's command, so the four copies differ and are not merged.
+  reg select;
+  reg write;
+  reg [6:0] offset;
+  integer offset_index;
+
+  always @(posedge coreclk)
+    if (!rst_n)
+      select <= 1'b0;
+    else
+      select <= command;
+
+  always @(posedge coreclk)
+    if (command) begin
+      write <= command_write;
+      for (offset_index = 0; offset_index < 7; offset_index = offset_index + 1)
+        offset[offset_index] <= command_offset == offset_index[3:0];
+    end
 
   reg running;
   reg [4:0] event_pulse;

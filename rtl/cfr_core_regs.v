@@ -1,5 +1,6 @@
 // Register map in the core domain.
-// A command from the bridge is decoded in one cycle, carried out in the next,
+// A command from the bridge is decoded in one cycle (each channel's registers
+// decode their own commands beside them), carried out in the next,
 // and the read word is gathered in the cycle after and answered one cycle later.
 // A pulse memory access of a disabled stage first waits until its generator is
 // idle, then passes a register beside the SRAM, takes one SRAM cycle and is
@@ -51,7 +52,6 @@ module cfr_core_regs #(parameter NGEN = 2) (
   reg decode_write;
   reg [3:0] decode_global;
   reg [3:0] decode_channel;
-  reg [6:0] decode_offset;
   reg [MEMORIES-1:0] decode_memory;
   wire global_hit;
   wire channel_hit;
@@ -75,8 +75,6 @@ module cfr_core_regs #(parameter NGEN = 2) (
         decode_global[decode_index] <= global_hit & (command_addr[1:0] == decode_index[1:0]);
         decode_channel[decode_index] <= channel_hit & (command_addr[5:4] == decode_index[1:0]);
       end
-      for (decode_index = 0; decode_index < 7; decode_index = decode_index + 1)
-        decode_offset[decode_index] <= command_addr[3:0] == decode_index[3:0];
       for (decode_index = 0; decode_index < MEMORIES; decode_index = decode_index + 1)
         decode_memory[decode_index] <= memory_hit & (command_addr[9:6] == decode_index[3:0]);
     end
@@ -145,9 +143,9 @@ module cfr_core_regs #(parameter NGEN = 2) (
       cfr_channel_regs u_channel_regs (
         .coreclk           (coreclk),
         .rst_n             (rst_n),
-        .select            (decode_valid & decode_channel[k]),
-        .write             (decode_write),
-        .offset            (decode_offset),
+        .command           (command_valid & channel_hit & (command_addr[5:4] == k)),
+        .command_write     (command_write),
+        .command_offset    (command_addr[3:0]),
         .wdata             (command_wdata),
         .memory_refused    (memory_refused[k]),
         .status_clear      (arm_delay[1]),

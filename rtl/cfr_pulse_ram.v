@@ -12,6 +12,19 @@ module cfr_pulse_ram (
   output reg  [20:0] access_read_data
 );
 
+  // Reset register beside the SRAM. The core reset fans out from one
+  // synchronizer over the whole block, and its long wire left the registers
+  // here 27.5 ps short of a core cycle in the top's sign-off timing
+  // (top-route-3). This memory leaves reset one cycle after the core
+  // registers and one cycle before the partitions, whose generators drive
+  // generator_read, so no read is lost at the release. The eight copies are
+  // equal, so keep stops synthesis from merging them back into one.
+  reg reset_n;
+
+  (* keep *)
+  always @(posedge coreclk)
+    reset_n <= rst_n;
+
   // register access stage
   // The register map sits up to 400 um away, so a register access takes one
   // cycle to get here and one more to reach the SRAM.
@@ -21,7 +34,7 @@ module cfr_pulse_ram (
   reg [20:0] access_data_held;
 
   always @(posedge coreclk)
-    if (!rst_n)
+    if (!reset_n)
       access_valid <= 1'b0;
     else
       access_valid <= access_enable;
@@ -60,7 +73,7 @@ module cfr_pulse_ram (
   reg access_read_pending;
 
   always @(posedge coreclk)
-    if (!rst_n) begin
+    if (!reset_n) begin
       read_pending <= 1'b0;
       access_read_pending <= 1'b0;
     end else begin
@@ -71,7 +84,7 @@ module cfr_pulse_ram (
   // Reset keeps pm_data known before the first read, since the SRAM output is
   // undefined in every cycle that does not follow a read.
   always @(posedge coreclk)
-    if (!rst_n)
+    if (!reset_n)
       read_data <= 21'd0;
     else if (read_pending)
       read_data <= sram_data;
@@ -79,7 +92,7 @@ module cfr_pulse_ram (
   // The register read word stands for one cycle and is zero otherwise, so the
   // core registers gather the eight memories with a plain OR.
   always @(posedge coreclk)
-    if (!rst_n)
+    if (!reset_n)
       access_read_data <= 21'd0;
     else if (access_read_pending)
       access_read_data <= sram_data;
