@@ -99,10 +99,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The routed nets' slews and hold are repaired by an ECO ahead of the fill
 export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/eco.tcl
 export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export ECO_SETUP_MARGIN = 0
+export ECO_SETUP_MARGIN = 10
 export ECO_HOLD_MARGIN = 15
 export ECO_SLEW_MARGIN = 20
-export ECO_ROUNDS = 2
+export ECO_ROUNDS = 3
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 # Timing repair would take out the buffers that split nets between channels

@@ -4,6 +4,7 @@
 # A few leaves of the register tree came out over 100 um wide along the strip,
 # and their far registers saw 80 ps of clock slew at TT against 60 ps. Such a
 # leaf gets a second buffer of the same kind for its eastern or northern half.
+# The new buffers are named after their leaf with _part and a count.
 set block [ord::get_db_block]
 set leaf_limit [expr {round($::env(CLOCK_LEAF_SPAN) * [$block getDbUnitsPerMicron])}]
 set leaves {}
@@ -15,7 +16,11 @@ foreach net [$block getNets] {
   }
 }
 set leaf_splits 0
-foreach entry $leaves {
+# A half that is still too wide is split again, until every part fits: after a
+# single split one leaf along the strip stayed 89 um wide and its far registers
+# saw 84.1 ps of clock slew at TT in sign-off (top-route-3).
+while {[llength $leaves]} {
+  set leaves [lassign $leaves entry]
   lassign $entry net leaf
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -24,6 +29,7 @@ foreach entry $leaves {
       lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
   }
+  if {[llength $sinks] < 2} continue
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -32,7 +38,7 @@ foreach entry $leaves {
   set axis [expr {$width >= $height ? 1 : 2}]
   set sinks [lsort -integer -index $axis $sinks]
   set far [lrange $sinks [expr {[llength $sinks] / 2}] end]
-  set name "[$leaf getName]_half"
+  set name "[$leaf getName]_part$leaf_splits"
   set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
   set half_net [odb::dbNet_create $block ${name}_net]
   [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
@@ -49,8 +55,9 @@ foreach entry $leaves {
   $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
   $buffer setPlacementStatus PLACED
   incr leaf_splits
+  lappend leaves [list $net $leaf] [list $half_net $buffer]
 }
-puts "cts_post.tcl: $leaf_splits leaves wider than $::env(CLOCK_LEAF_SPAN) um split in two"
+puts "cts_post.tcl: $leaf_splits splits of leaves wider than $::env(CLOCK_LEAF_SPAN) um"
 
 # Each SRAM's clock pin joins the leaf net of the nearest flop on its clock that
 # no clock gate drives.

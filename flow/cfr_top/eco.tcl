@@ -37,11 +37,13 @@ proc eco_violations {} {
 # those that were repaired, so the repair leaves a margin.
 proc eco_round {} {
   set block [ord::get_db_block]
-  # The split nets have no extracted parasitics. Once no net reaches across a
-  # partition, the placement estimates hold, so they stand in for this round.
-  if {[channel_split::run $::env(CHANNEL_SPLIT_BUFFER)] > 0} {
-    estimate_parasitics -placement
-  }
+  # Every net keeps its extracted parasitics, also in a round that splits a
+  # few nets. The split nets and the nets that the repair adds carry only their
+  # pins' load until the next round extracts them. Placement estimates for the
+  # whole design in such a round hid 110 setup endpoints and 61 slews that
+  # extraction showed after the route (top-route-3), and estimates laid over
+  # the extracted parasitics stop the repair (EST-0104).
+  channel_split::run $::env(CHANNEL_SPLIT_BUFFER)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN)
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
