@@ -37,7 +37,10 @@ reference but drift in phase, so all six clocks are asynchronous to each other.
 Resets are synchronous and active low, one per domain (``core_rst_n``,
 ``reg_rst_n``, ``rx0_rst_n`` to ``rx3_rst_n``). Each passes a two-flop
 synchronizer (``cfr_reset_sync``) on its own clock. The top synchronizes
-``core_rst_n`` once and sends it to the partitions through a register stage.
+``core_rst_n`` once and sends it to the partitions through a register stage,
+and to each pulse memory's registers through a register beside its SRAM, so
+the memories leave reset one cycle after the top's registers and one cycle
+before the partitions, whose generators read them.
 Each partition synchronizes its own ``rx_rst_n``.
 
 Sample format
@@ -334,7 +337,11 @@ the distance. The access passes a register beside its SRAM, loaded only for
 that memory's access, and a register read is answered by a word of the SRAM's
 own that is zero outside its answer cycle. The words are ORed within each
 channel into a register there, and the four channel words are ORed in the
-strip, so no read-word wire has to run from one channel to the next.
+strip, so no read-word wire has to run from one channel to the next. For the
+same reason each channel's registers decode their own commands, in the same
+cycle as the register map in the strip, into registers beside them: from the
+register map's single decode registers the write enables and read mux of the
+channel farthest out missed a core cycle by 124.6 ps (top-route-3).
 
 The same holds for every other net of the top: a wire from one channel to the
 next runs down to the strip and up again, two to three times as long as the

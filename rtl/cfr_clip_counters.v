@@ -1,7 +1,8 @@
-// Saturating 32-bit counts of clipped samples, one per channel.
+// Saturating 32-bit counts of clipped samples, one per channel, each with the
+// reset of its channel's registers in the top.
 module cfr_clip_counters (
   input  wire         coreclk,
-  input  wire         rst_n,
+  input  wire [3:0]   channel_rst_n,
   input  wire [7:0]   stat_clip_count,
   input  wire [3:0]   clear,
   output wire [127:0] clip_count
@@ -18,14 +19,14 @@ module cfr_clip_counters (
 
       // partition output into a local register first
       always @(posedge coreclk)
-        if (!rst_n)
+        if (!channel_rst_n[k])
           increment <= 2'd0;
         else
           increment <= stat_clip_count[2*k +: 2];
 
       // a clear loses that cycle's increment
       always @(posedge coreclk)
-        if (!rst_n)
+        if (!channel_rst_n[k])
           count <= 32'd0;
         else if (clear[k])
           count <= 32'd0;

@@ -10,6 +10,7 @@
 module cfr_core_regs #(parameter NGEN = 2) (
   input  wire                   coreclk,
   input  wire                   rst_n,
+  input  wire [3:0]             channel_rst_n,
   input  wire                   command_valid,
   input  wire                   command_write,
   input  wire [11:0]            command_addr,
@@ -142,7 +143,7 @@ module cfr_core_regs #(parameter NGEN = 2) (
     for (k = 0; k < 4; k = k + 1) begin : channel
       cfr_channel_regs u_channel_regs (
         .coreclk           (coreclk),
-        .rst_n             (rst_n),
+        .rst_n             (channel_rst_n[k]),
         .command           (command_valid & channel_hit & (command_addr[5:4] == k)),
         .command_write     (command_write),
         .command_offset    (command_addr[3:0]),
@@ -176,14 +177,23 @@ module cfr_core_regs #(parameter NGEN = 2) (
 
   assign memory_issue = memory_waiting & ~(|(decode_memory & generator_busy));
 
+  // Each channel's busy bits sit by its partition and take that channel's reset
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : busy
+      always @(posedge coreclk)
+        if (!channel_rst_n[k])
+          generator_busy[k*NGEN +: NGEN] <= {NGEN{1'b0}};
+        else
+          generator_busy[k*NGEN +: NGEN] <= stat_gen_busy[k*NGEN +: NGEN];
+    end
+  endgenerate
+
   always @(posedge coreclk)
     if (!rst_n) begin
-      generator_busy <= {MEMORIES{1'b0}};
       memory_waiting <= 1'b0;
       memory_access <= {MEMORIES{1'b0}};
       memory_phase <= 5'd0;
     end else begin
-      generator_busy <= stat_gen_busy;
       if (memory_start)
         memory_waiting <= 1'b1;
       else if (memory_issue)

@@ -91,6 +91,28 @@ module cfr_top (
   always @(posedge coreclk)
     channel_reset_n <= core_reset_n;
 
+  // One reset register for each channel's registers in the top (its channel
+  // registers, clip count and generator busy bits). From the one synchronizer,
+  // the reset's buffer chain along the strip left those registers 63.1 ps short
+  // of a core cycle in the top's timing (top-route-4 trial). They leave reset
+  // one cycle after the register map and the bridge, and one cycle before the
+  // partitions; the bridge takes no command for 63 cycles after a core reset.
+  // The four copies are equal, so keep stops synthesis from merging them.
+  wire [3:0] region_reset_n;
+
+  genvar region;
+  generate
+    for (region = 0; region < 4; region = region + 1) begin : reset_region
+      reg reset_n;
+
+      (* keep *)
+      always @(posedge coreclk)
+        reset_n <= core_reset_n;
+
+      assign region_reset_n[region] = reset_n;
+    end
+  endgenerate
+
   // register port and bridge
   wire bridge_start;
   wire bridge_ready;
@@ -175,6 +197,7 @@ module cfr_top (
   cfr_core_regs #(.NGEN(NGEN)) u_core_regs (
     .coreclk              (coreclk),
     .rst_n                (core_reset_n),
+    .channel_rst_n        (region_reset_n),
     .command_valid        (command_valid),
     .command_write        (command_write),
     .command_addr         (command_addr),
@@ -223,7 +246,7 @@ module cfr_top (
   // clip counters
   cfr_clip_counters u_clip_counters (
     .coreclk         (coreclk),
-    .rst_n           (core_reset_n),
+    .channel_rst_n   (region_reset_n),
     .stat_clip_count (stat_clip_count),
     .clear           (clip_clear),
     .clip_count      (clip_count)

@@ -99,7 +99,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # The routed nets' slews and hold are repaired by an ECO ahead of the fill
 export PRE_FILLCELL_TCL = $(TOP_SCRIPTS)/eco.tcl
 export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
-export ECO_SETUP_MARGIN = 10
+# The nets that a round adds carry only their pins' load until the next round
+# extracts them, so setup repair leaves a margin: at 10 ps one SRAM access
+# register still missed by 12.4 ps after the last route (top-route-4 trial).
+export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 15
 export ECO_SLEW_MARGIN = 20
 export ECO_ROUNDS = 3
