@@ -18,9 +18,12 @@ gate-level simulation, power, mutants and the partition's level check. It
 misses setup by 124.6 ps at SS on 138 endpoints, hold by 5.2 ps at FF on 7,
 signal slew on 47 pins and clock slew on the 5 pins of one leaf (see Open
 items). The own checks pass, the block's coreclk skew included. RTL freeze is
-not declared, because two of the remaining setup paths (the core reset into
-the channels and the register map's writes to the channel registers) may
-call for one more register stage.
+not declared. Since then the RTL has gained per-channel command decode and
+reset registers in the top (2518658, 19c4bf0) for those setup paths, and the
+top's flow keeps extracted parasitics in every ECO round; the top built on
+them (top-route-4, `runs/top-route-4.rst`) ended its ECO with 3 slews and no
+setup or hold endpoint on its own extraction, but has no sign-off run yet, so
+the figures below remain those of top-route-3.
 
 ## Targets and results
 
