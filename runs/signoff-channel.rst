@@ -79,3 +79,11 @@ partition's bench and design list but its netlist does not hold. The top's
 level check then refused the partition's report, so the whole run was
 repeated on the same database with the RTL of 2290d2f: SIGNOFF PASS, 26
 checks, with the figures above (setup +15.7 ps, hold +8.2 ps, 21.07 mW).
+
+signoff-channel-5
+-----------------
+
+The same again for the top's RTL of 19c4bf0 (reset registers per channel in
+``cfr_top.v``, ``cfr_core_regs.v`` and ``cfr_clip_counters.v``): the top's
+level check refused the report of signoff-channel-4, and the whole run on the
+same database gave SIGNOFF PASS, 26 checks, with the figures above.

@@ -85,3 +85,49 @@ and route; the database after the third round's route has not been extracted
 or run through sign-off yet. Sign-off's whole run on this database is the
 next step, and until it has run the top's figures of record stay those of
 top-route-3.
+
+Sign-off of top-route-4
+-----------------------
+
+``signoff run signoff/cfr_top.toml --record`` on this database, with the
+partition's report of signoff-channel-4 beside it (build of ebdd1e3):
+
+::
+
+  FAIL  electrical   fail pending/*: nothing fails under the pending row cfr_top:electrical: remove the row
+  FAIL  slack        fail pending/*: nothing fails under the pending row cfr_top:slack: remove the row
+  OPEN  clocks       fail slew/func/TT: 61.397 ps (at most 60), u_clip_counters.channel[2].count[6]$_SDFF_PP0_/CLK; 3 of 1701 pins over
+  PASS  drc          3 of 3 items passed, 2353 s
+  FAIL  levels       fail cfr_channel: .../cfr_channel/report.json says PASS, but changed since: rtl/cfr_clip_counters.v, rtl/cfr_core_regs.v, rtl/cfr_top.v
+  SIGNOFF FAIL cfr_top (not signed off): 25 passed; failed: slack, electrical, levels; open: clocks
+
+Slack and electrical failed only on their stale pending rows: setup is
++0.9 ps at SS (func), hold +11.3 ps at FF, and no pin breaks a slew,
+capacitance or fanout limit. Levels failed because the partition's report
+was older than the top's RTL commit 19c4bf0, whose files the partition's
+configuration reads as well; the partition's run was repeated at this RTL
+(signoff-channel-5). Every other check passed, with IR drop 1.40%, power
+131.3 mW, 0 DRC violations and mutants 96.7% / 95.0%.
+
+======================= ================== ==================
+Figure                  top-route-3        top-route-4
+======================= ================== ==================
+setup, SS               -124.6 ps (138)    +0.9 ps
+hold, FF                -5.2 ps (7)        +11.3 ps
+slew pins over 320 ps   47                 0
+clock slew, TT          84.1 ps (5 pins)   61.4 ps (3 pins)
+placed cells            11,454             12,403
+======================= ================== ==================
+
+The three pins over the clock slew limit hang on ``clkbuf_leaf_17_coreclk_regs``,
+whose seven registers lie 52 to 74 um west of it. The leaf was split along
+the strip, and its buffer stayed where the tree builder had put it, in the
+middle of the whole leaf. Three other leaf buffers stood more than 60 um from
+a register of their own, with slews up to 57.7 ps. So the flow now moves such
+a buffer to the centre of its registers after the splits (top-route-5).
+
+The own checks (``make own-checks``) passed on this database: flat func setup
++0.9 ps at SS and hold +8.6 ps at FF, shift setup +182.9 ps; block coreclk
+skew 57.8 ps at SS and 40.2 ps at FF, insertion 399.5 ps; Gray buses 122.7 ps
+with 25.8 ps spread; scan shift through all 10 chains (31,861 flops); SLVT
+11.6% top, 20.9% partition; outline as before.

@@ -78,3 +78,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   eco_round
 }
 file delete $::eco_spef
+
+# Leaf buffers that stand far from their registers move to them, and only
+# their nets are routed again
+source [file join [file dirname [info script]] clock_leaves.tcl]
+clock_leaves::move $::env(CLOCK_LEAF_SPAN)
