@@ -64,9 +64,9 @@ First round
      - Flat timing after the top's clock tree (``clock_report.tcl``). On
        top-route-2 the spread was 250.0 ps at SS (SRAM clocks 269 to 506 ps,
        the top's registers 256 to 501 ps). With channel spines and a balance
-       of every sink group after the tree, top-route-3 has every coreclk
-       register of the block at 309.2 to 380.0 ps at SS (70.8 ps) and within
-       49.3 ps at FF. Passes.
+       of every sink group after the tree, top-route-6 has every coreclk
+       register of the block at 342.8 to 402.4 ps at SS (59.6 ps) and within
+       40.3 ps at FF. Passes.
    * - 5
      - The prediction looked only at the mid-sample inside each pair, so a peak
        across the pair boundary went unflagged, and the plan's own stage count
@@ -84,7 +84,7 @@ First round
      - high
      - The top's grid ends at M7 and its supply pins are the M7 straps.
      - Sign-off grid and ir at the top, and the CI floorplan check of layers.
-       Grid passes on every routed top. ir passes on top-route-3 (1.14% VDD,
+       Grid passes on every routed top. ir passes on top-route-6 (1.14% VDD,
        1.40% VSS against 2.0%) with extra M7 straps over the SRAM columns;
        top-eco-1 dropped 4.19% on the regular pattern alone.
    * - 7
@@ -113,7 +113,7 @@ First round
      - In shift every scan port is timed on its own chain's clock.
      - Shift-mode timing on the scanned netlists with no unconstrained
        endpoint: sign-off's constrained check passes in shift at both levels
-       (signoff-channel-4, top-route-3).
+       (signoff-channel-5, top-route-6).
    * - 10
      - Reported: ``tx`` output, ``rx`` hold and ``sysref`` hold could not be met
        against 300 to 550 ps of clock insertion.
@@ -122,8 +122,9 @@ First round
        block's registers, because the link receiver, the partitions and the
        interpolators are clocked from balanced trees of the same clocks.
      - Func timing at SS and FF on ``tx*``, ``rx*`` and ``sysref`` at both
-       levels: the partition passes (signoff-channel-4), and at the top setup
-       and output hold pass on top-route-3. Output hold on ``tx*`` had missed
+       levels: the partition passes (signoff-channel-5), and at the top setup
+       and output hold pass on top-route-6 (flat: ``tx*`` setup +162.4 ps at
+       SS). Output hold on ``tx*`` had missed
        by 35.6 ps at FF before the top's tree was balanced (top-route-2).
 
 Second round

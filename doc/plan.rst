@@ -378,10 +378,19 @@ grid) the channels are 11.61 um wide, and the block is 439.6 x 218.7 um
 (2.01:1). It is less wide than planned because the channels and the keep-out
 column keep their widths while the partitions grew.
 
-Routed, the partition holds 78,876 cells (9,847 um2 of cell area, 56.9% of
-its core) and the top 11,454 of its own (top-route-3), so the partition outline above gives
-the 58% target with a little room, and the block stays 439.6 x 218.7 um
-(96,140 um2). These are the figures to add to the limits at RTL freeze.
+The RTL is frozen at commit 19c4bf0. The frozen design synthesizes to 73,959
+cells per partition and 7,387 in the top. Routed, the partition holds 78,876
+cells (9,847 um2 of cell area, 56.9% of its core) and the top 12,403 of its
+own (top-route-6), 291,333 in the block. So the partition outline above gives
+the 58% target with a little room, and the block stays 439.6 x 218.7 um.
+These are the outline figures for the limits:
+
+=============== ===================== ============== ==========
+Level           Die (um)              Area (um2)     Cells
+=============== ===================== ============== ==========
+partition       88.182 x 201.42       17,761.6       78,876
+block           439.6 x 218.7         96,140.5       291,333
+=============== ===================== ============== ==========
 
 Clock trees
 -----------
@@ -406,18 +415,26 @@ from 258 to 504 ps (top-eco-1). So the top's tree is built in three steps:
    own tree below the last one. The pulse SRAMs leave the tree while it is
    built.
 2. After the tree, a leaf wider than 60 um gets a second buffer for its far
-   half, since the registers at the end of a 102 um leaf saw 80 ps of clock
-   slew at TT against 60 ps (top-trial-2). Each SRAM gets a clock buffer of
-   its own beside the leaf buffer of its nearest register.
+   half, again until every part is 60 um wide at most, since the registers
+   at the end of a 102 um leaf saw 80 ps of clock slew at TT against 60 ps
+   (top-trial-2). Each SRAM gets a clock buffer of its own beside the leaf
+   buffer of its nearest register.
 3. Every group of sinks is then balanced to the latest one: each leaf buffer's
    registers and SRAMs, and each partition, whose flops arrive about 200 ps
    after its clock pin at SS. A group that arrives early gets a chain of
    BUFx2 delay buffers ahead of its leaf buffer or partition pin, until every
    group lies within 10 ps of the latest.
 
-In the routed top (top-route-3), flat timing puts every coreclk register of
-the block between 309.2 and 380.0 ps at SS, 70.8 ps of skew against 100 ps,
-and within 49.3 ps at FF.
+A split leaf keeps its old buffer in the middle of the whole leaf, so after
+the routed top's ECO every leaf buffer that stands more than 60 um from one of
+its registers moves to their centre, and only its nets are routed again. Three
+registers 74 um from their leaf buffer saw 61.4 ps of clock slew at TT
+(top-route-4). The move is made after the ECO, not after the tree, because a
+change ahead of the ECO reshuffles every route (top-route-5).
+
+In the routed top (top-route-6), flat timing puts every coreclk register of
+the block between 342.8 and 402.4 ps at SS, 59.6 ps of skew against
+100 ps, and within 40.3 ps at FF.
 
 Power
 -----

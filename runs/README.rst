@@ -33,6 +33,9 @@ top-trial-2       GDS, sign-off      -529.8     -27,720    +3.6       0        n
 top-trial-3       ECO round 1        n/a        n/a        n/a        0        n/a    n/a       n/a
 top-trial-4       ECO round 2        n/a        n/a        n/a        0        n/a    n/a       n/a
 top-route-3       GDS, sign-off      -124.6     -3,499     -5.2       0        0      11,454    see record
+top-route-4       GDS, sign-off      +0.9       0          +11.3      0        0      12,403    1,623
+top-route-5       GDS, sign-off      -40.2      -61.9      +14.6      0        n/a    n/a       n/a
+top-route-6       GDS, sign-off      +1.6       0          +12.2      0        0      12,403    1,623
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -48,10 +51,17 @@ the top on the routed partition's views, before and after the ECO ahead of
 the fill, judged by sign-off's whole run. The top-trial runs and top-route-3
 are recorded together in ``top-route-3.rst``; top-trial-1 was judged by
 sign-off's timing and electrical checks alone, on its routed database.
+top-route-4 failed its whole sign-off run only on clock slew at three
+registers, on stale pending rows and on the partition's report, which was
+older than the top's RTL; top-route-5 was judged by sign-off's
+checks up to the mutants and discarded; top-route-6 is top-route-4 with the
+leaf buffers moved after the ECO, and the top's database of record (SIGNOFF
+PASS).
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
 ``signoff-channel.rst``, ``top-cts-1.rst``, ``top-route-2.rst``, ``review-ngen4.rst``,
-``top-route-3.rst``.
+``top-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst`` (top-route-5
+and top-route-6).
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png``, ``layout_top_route.png``, ``review_ngen4_keepout.png``.

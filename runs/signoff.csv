@@ -18,16 +18,16 @@ cfr_channel,wire_length_um,244310
 cfr_top,bench_latency_spread_cycles,0
 cfr_top,bench_release_latency_cycles,53
 cfr_top,bench_samples_per_cycle,2
-cfr_top,cell_area_um2,1554.78
+cfr_top,cell_area_um2,1623.15
 cfr_top,core_area_um2,95469
 cfr_top,die_area_um2,96140.5
 cfr_top,excepted_endpoints,336
 cfr_top,exceptions,19
-cfr_top,hold_slack_ns,-0.005167
+cfr_top,hold_slack_ns,0.01215
 cfr_top,max_delays_ns,0.6
 cfr_top,period_ns,0.8138
-cfr_top,power_mw,130.578
-cfr_top,setup_slack_ns,-0.124586
-cfr_top,synth_cells,7131
-cfr_top,timed_endpoints,9049
-cfr_top,wire_length_um,148164
+cfr_top,power_mw,131.322
+cfr_top,setup_slack_ns,0.001567
+cfr_top,synth_cells,7387
+cfr_top,timed_endpoints,9198
+cfr_top,wire_length_um,148795

@@ -9,90 +9,91 @@ in ASAP7 with OpenROAD-flow-scripts: a channel partition hardened once and
 placed four times, and a top with the register bridge, SYSREF alignment,
 registers and eight pulse SRAMs.
 
-![Routed top: four partitions, SRAM channels, south strip and keep-out (top-route-3, M2 to M4)](runs/layout_top_route.png)
+![Routed top: four partitions, SRAM channels, south strip and keep-out (top-route-6, M2 to M4)](runs/layout_top_route.png)
 
-**Status: the partition is signed off (SIGNOFF PASS); the top is not.** Both
-levels reach GDS from a clean checkout. The top's whole sign-off run
-(top-route-3) passes DRC, LVS, grid, static IR drop, routing, equivalence,
-gate-level simulation, power, mutants and the partition's level check. It
-misses setup by 124.6 ps at SS on 138 endpoints, hold by 5.2 ps at FF on 7,
-signal slew on 47 pins and clock slew on the 5 pins of one leaf (see Open
-items). The own checks pass, the block's coreclk skew included. RTL freeze is
-not declared. Since then the RTL has gained per-channel command decode and
-reset registers in the top (2518658, 19c4bf0) for those setup paths, and the
-top's flow keeps extracted parasitics in every ECO round; the top built on
-them (top-route-4, `runs/top-route-4.rst`) ended its ECO with 3 slews and no
-setup or hold endpoint on its own extraction, but has no sign-off run yet, so
-the figures below remain those of top-route-3.
+**Status: both levels are signed off (SIGNOFF PASS).** Both levels reach GDS
+from a clean checkout. The partition's whole sign-off run (signoff-channel-5) and the
+top's (top-route-6, `runs/top-route-5.rst`) both give SIGNOFF PASS, with no pending row under any check. The own checks
+pass on both levels: flat timing in both modes and both corners, the Gray
+buses, the clock report, scan shift through all ten chains, the SLVT share,
+the outline and the four-state reset check.
+
+**RTL freeze: commit 19c4bf0.** Later RTL changes need a reason from a
+report, a review or a failing test. The frozen design's outline, for the
+limits:
+
+| Level | Die (um) | Core (um) | Area (um2) | Cells (synthesis / routed) |
+|---|---|---|---|---|
+| Partition | 88.182 x 201.42 | 87.102 x 200.34 | 17,761.6 | 73,959 / 78,876, 56.87% of the core |
+| Block | 439.6 x 218.7 (2.01:1) | 438.696 x 217.62 | 96,140.5 | top 7,387 / 12,403; 291,333 in all |
+
+The outline is not in the locked limits yet, so it stays listed in
+`signoff/pending`.
 
 ## Targets and results
 
 Figures come from the runs named, recorded in `runs/`. The partition's are
-from channel-route-2 and its sign-off run on the current RTL
-(signoff-channel-4, RTL of 2290d2f), the top's from top-route-3 (RTL of
-2290d2f, flow of eb06a22) and its whole sign-off run.
+from channel-route-2 and its sign-off run at the frozen RTL
+(signoff-channel-5), the top's from top-route-6 (RTL 19c4bf0, flow d010709)
+and its whole sign-off run, and the own checks (`make own-checks`) on those
+databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload` |
 | Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run |
 | Links apart at alignment | up to 6 rxclk cycles | 0 to 6, all 64 arm phases | bench `+test=align_sweep` |
-| Partition sign-off | SIGNOFF PASS | PASS, 26 checks | signoff-channel-4 |
-| Partition setup, SS, 5% OCV | at least 0 | +15.7 ps (func), +269.1 ps (shift) | signoff-channel-4 |
-| Partition hold, FF | at least 0 | +8.2 ps | signoff-channel-4 |
-| Top setup, SS | at least 0 | -124.6 ps, 138 endpoints (missed) | top-route-3 |
-| Top hold, FF | at least 0 | -5.2 ps, 7 endpoints (missed); output hold passes | top-route-3 |
-| Top signal slew, SS | 320 ps | 47 pins over, worst 390.6 ps (missed) | top-route-3 |
-| Top DRC, LVS | clean | clean | top-route-3 |
+| Partition sign-off | SIGNOFF PASS | PASS, 26 checks | signoff-channel-5 |
+| Top sign-off | SIGNOFF PASS | PASS, 29 checks | top-route-6 |
+| Partition setup, SS, 5% OCV | at least 0 | +15.7 ps (func), +269.1 ps (shift) | signoff-channel-5 |
+| Partition hold, FF | at least 0 | +8.2 ps | signoff-channel-5 |
+| Top setup, SS, 5% OCV | at least 0 | +1.6 ps (func), +183.0 ps (shift) | top-route-6 |
+| Top hold, FF | at least 0 | +12.2 ps; output hold passes | top-route-6 |
+| Flat setup and hold across the block | at least 0 | func +1.6 ps at SS, +8.6 ps hold at FF; shift +183.0 ps, +8.6 ps | flat_timing.sh, top-route-6 |
+| Top signal slew, capacitance, fanout | Liberty and SDC limits | no pin over | top-route-6 |
+| Clock slew at the registers, TT | 60 ps | 52.4 ps | top-route-6 |
+| Top DRC, LVS | clean | clean (0 violations in the deck's windows, GDS equal to the database) | top-route-6 |
 | Partition utilization | 58% | 56.87% | measure_outline.py, channel-route-2 |
-| Channel between partitions | at most 12 um | 11.61 um (all three) | measure_outline.py, top-route-3 |
-| Skew within a partition | 80 ps per domain | 41.2 ps coreclk, 8.3 ps rxclk | clock_report.tcl, top-route-3 |
-| Skew, coreclk across the block | 100 ps | 70.8 ps at SS, 49.3 ps at FF | clock_report.tcl, top-route-3 |
-| Insertion delay | 350 ps rxclk, 595 ps coreclk | 96.0 ps, 380.0 ps | clock_report.tcl, top-route-3 |
-| Gray pointer buses (8) | 600 ps, spread 150 ps | 122.7 ps, 25.8 ps | flat_timing.sh, top-route-3 |
-| Static IR drop | 3% (2.0% top, 1.0% partition) | 0.46% partition; top 1.14% VDD, 1.40% VSS | signoff-channel-4, top-route-3 |
-| SLVT share | at most 25% of cells | 20.9% partition, 13.0% top | vt_share.py, top-route-3 |
-| Scan | 10 chains, no mixed clocks | all 10 shift 4096 bits clean, 31,821 flops | scan_shift.py on the final netlists |
+| Channel between partitions | at most 12 um | 11.61 um (all three) | measure_outline.py, top-route-6 |
+| Skew within a partition | 80 ps per domain | 41.2 ps coreclk, 8.3 ps rxclk | clock_report.tcl, top-route-6 |
+| Skew, coreclk across the block | 100 ps | 59.6 ps at SS, 40.3 ps at FF | clock_report.tcl, top-route-6 |
+| Insertion delay | 350 ps rxclk, 595 ps coreclk | 96.0 ps, 402.4 ps | clock_report.tcl, top-route-6 |
+| Gray pointer buses (8) | 600 ps, spread 150 ps | 122.7 ps, 25.8 ps | flat_timing.sh, top-route-6 |
+| Static IR drop | 3% (2.0% top, 1.0% partition) | 0.46% partition; top 1.14% VDD, 1.40% VSS | signoff-channel-5, top-route-6 |
+| Power, top's workload | reported | 131.3 mW (4.6 mW clock), partitions 21.07 mW each | top-route-6 |
+| SLVT share | at most 25% of cells | 20.9% partition, 11.6% top | vt_share.py, top-route-6 |
+| Scan | 10 chains, no mixed clocks | all 10 shift at least 4096 bits clean, 31,861 flops | scan_shift.py on the final netlists |
 | Coverage | 90% of lines and branches | 100%, 100% | CI |
-| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-channel-4, top-route-3 |
-| Block outline | about 2.2:1 | 439.6 x 218.7 um, 96,140 um2, 2.01:1 | measure_outline.py |
-| Cells | planned 28,000 per channel, 11,000 top | 73,959 per channel after synthesis (78,876 placed), 7,131 top after synthesis (11,454 placed) | channel-route-2, top-route-3 |
-
-The partition's outline for the limits: die 88.182 x 201.42 um, core
-87.102 x 200.34 um, 56.87% used by 78,876 cells. The block: 439.6 x 218.7 um.
-These are not yet in the locked limits, since RTL freeze is not declared.
+| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-channel-5, top-route-6 |
+| Block outline | about 2.2:1 | 439.6 x 218.7 um, 96,140.5 um2, 2.01:1 | measure_outline.py |
+| Cells | planned 28,000 per channel, 11,000 top | 73,959 per channel after synthesis (78,876 placed), 7,387 top after synthesis (12,403 placed) | channel-route-2, top-route-6 |
 
 ## Open items
 
-Every miss is listed in `signoff/pending` with its figure and cause.
+Each is listed in `signoff/pending`.
 
-- Top setup, -124.6 ps at SS on 138 endpoints. The register map's decode
-  registers reach the channel registers, which stand beside the partitions'
-  pins up the channels, in one core cycle (69 endpoints), and the
-  synchronized core reset reaches the pulse-memory registers in all four
-  channels in one cycle (68). Both are single-cycle paths today; a register
-  stage in each channel, or a written multicycle exception with its
-  testbench assertion, is the fix, and it is the reason RTL freeze is not
-  declared. The ECO's last round also repaired on placement estimates, which
-  did not show these paths (see below).
-- Top hold, -5.2 ps at FF on 7 endpoints: partition status outputs into the
-  channel registers. Flat timing, which sees the partitions' real clock
-  arrival, passes them (+5.8 ps at FF).
-- Top signal slew: 47 pins over 320 ps at SS, worst 390.6 ps. The ECO
-  routes every signal net again after each repair, and once a round splits
-  any net it repairs on placement estimates, which hid these.
-- Top clock slew: 84.1 ps at TT against 60 ps on 5 pins of one leaf along
-  the strip, which is still 89 um wide after its split in two.
+- The outline has not joined the locked limits. It is reported above and in
+  the plan.
+- The block outline is 2.01:1, not the planned 2.2:1, because the partitions
+  grew while the channels and the keep-out column kept their widths (plan,
+  Size and outline).
+
+Seen and left alone:
+
 - The partitions' timing views give their flops about 120 ps of clock
-  latency, flat timing about 200 ps (the partition's clock pin sees the top's
-  clock slew, the views an ideal edge). The top's tree is balanced to the
-  flat figure, so sign-off, which reads the views, sees the partitions'
-  outputs early, and hold repair covers it.
+  latency, flat timing about 200 ps (the views see an ideal edge at the
+  clock pin). The top's tree is balanced to the flat figure, so sign-off,
+  which reads the views, sees the partitions' outputs early, and hold repair
+  covers it. Flat timing passes in both modes and both corners.
+- Setup at the top is met with little room: +1.6 ps at SS in sign-off and in
+  flat timing, on the synchronized core reset into the register
+  map's alignment delays.
+- Sign-off judges clock slew at the registers' clock pins. The tree's inner
+  pins are not judged; the moved leaf buffers' input pins see 68 to 71 ps at
+  TT on the flow's own extraction, and three other inner pins 62 to 67 ps.
+- A change ahead of the top's ECO reshuffles every route after it, so the
+  ECO's outcome is not stable against small changes upstream (top-route-5).
 
-Closed in this round: the pulse-memory register accesses (-508.4 ps before),
-hold on the SRAM pins and on `tx*`, the block's coreclk skew (250.1 ps
-before), static IR drop at the SRAMs (4.19% before), and the clock-gate
-enable timing in shift (-1,472 ps before, now +860.5 ps in flat timing).
 Mutant survivors: the partition's 1, 24 and 99 and the top's 2 and 100 are
 proved equivalent at the ports with SymbiYosys (`formal/mutants/run_checks.sh`,
 ten jobs, four of which must fail and do).
