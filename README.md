@@ -11,10 +11,14 @@ registers and eight pulse SRAMs.
 
 ![Routed top: four partitions, SRAM channels, south strip and keep-out (top-route-6, M2 to M4)](runs/layout_top_route.png)
 
-**Status: both levels are signed off (SIGNOFF PASS).** Both levels reach GDS
-from a clean checkout. The partition's whole sign-off run (signoff-channel-5) and the
-top's (top-route-6, `runs/top-route-5.rst`) both give SIGNOFF PASS, with no pending row under any check. The own checks
-pass on both levels: flat timing in both modes and both corners, the Gray
+**Status: both levels are signed off (SIGNOFF PASS).** The partition's whole
+sign-off run (signoff-channel-5) and the top's (top-route-6,
+`runs/top-route-5.rst`) both give SIGNOFF PASS, with no pending row under any
+check. `make signoff` builds both levels to GDS from committed files. The
+databases of record were built stage by stage with the same make targets
+(top-route-6 from the routed database of top-route-4, whose ECO rounds it
+repeated exactly), not in one run from a clean checkout. The own checks pass
+on both levels: flat timing in both modes and both corners, the Gray
 buses, the clock report, scan shift through all ten chains, the SLVT share,
 the outline and the four-state reset check.
 
