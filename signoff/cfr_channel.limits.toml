@@ -28,3 +28,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline at RTL freeze: 58% utilization of the frozen partition's routed cell and tap area
+# (about 9,920 um2, so a core of about 17,110 um2), shaped so the block comes out 2.2:1,
+# with 1% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 17600

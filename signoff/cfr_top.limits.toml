@@ -84,3 +84,16 @@ max = 54
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: four partitions at 58% utilization, their channels, the south strip
+# and the keep-out column, about 454.7 x 206.7 um, with 1% for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 94900
+
+# the block is about 2.2:1
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 2.1
+max = 2.3
