@@ -49,7 +49,8 @@ falls. It then drops ``reg_ack``, and the requester may raise ``reg_req`` again
 once ``reg_ack`` is low. ``reg_rdata`` is 0 for a write.
 
 Every register lives in the core domain, so an access crosses into it and back.
-An access takes a few register clock cycles, and up to 24 core cycles more when
+An access takes a few register clock cycles. In the core domain a register
+access takes 4 core cycles and a pulse memory access 10, and up to 24 more when
 it waits for a pulse generator (see Pulse memory). While the core domain is in
 reset an access is not acknowledged. It is carried out, on the reset values,
 once the reset ends.
@@ -184,8 +185,8 @@ Resets
 ------
 
 Each reset input must be held low for at least 16 cycles of its own clock.
-That covers the two-flop synchronizers, the register stage to the partitions and
-the forwarding of a reset across each buffer.
+That covers the two-flop synchronizers, the two register stages to the
+partitions and the forwarding of a reset across each buffer.
 
 =============== ==========================================================================
 Reset           What it does alone

@@ -2,11 +2,14 @@
 // A command from the bridge is decoded in one cycle (each channel's registers
 // decode their own commands beside them), carried out in the next,
 // and the read word is gathered in the cycle after and answered one cycle later.
-// A pulse memory access of a disabled stage first waits until its generator is
-// idle, then passes a register beside the SRAM, takes one SRAM cycle and is
-// answered from the access read register beside the SRAM. The read words come
-// from every partition's corner of the block, so they pass one register on the
-// way to the answer.
+// The write data and the pulse memory address are copied into registers at the
+// foot of each channel column in the decode cycle, so no command wire runs along
+// the strip and up a channel in one cycle. A pulse memory access of a disabled
+// stage first waits until its generator is idle, then passes the column's access
+// register and a register beside the SRAM, takes one SRAM cycle and is answered
+// from the access read register beside the SRAM. The read words come from every
+// partition's corner of the block, so they pass one register on the way to the
+// answer.
 module cfr_core_regs #(parameter NGEN = 2) (
   input  wire                   coreclk,
   input  wire                   rst_n,
@@ -36,9 +39,9 @@ module cfr_core_regs #(parameter NGEN = 2) (
   output wire [7:0]             cfg_stage2_shape,
   output wire [63:0]            cfg_clip_limit,
   output reg  [4*NGEN-1:0]      memory_access,
-  output wire                   memory_write,
-  output wire [5:0]             memory_addr,
-  output wire [20:0]            memory_wdata,
+  output reg  [3:0]             column_write,
+  output reg  [6*4-1:0]         column_addr,
+  output reg  [21*4-1:0]        column_data,
   input  wire [21*4*NGEN-1:0]   memory_read_data
 );
 
@@ -57,10 +60,23 @@ module cfr_core_regs #(parameter NGEN = 2) (
   wire global_hit;
   wire channel_hit;
   wire memory_hit;
+  wire [3:0] channel_select;
+  wire [MEMORIES-1:0] memory_select;
 
   assign global_hit = command_addr[11:2] == 10'd0;
   assign channel_hit = (command_addr[11:6] == 6'b000100) & (command_addr[3:0] < 4'd7);
   assign memory_hit = command_addr[11:10] == 2'b10;
+
+  genvar g;
+  genvar k;
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : channel_decode
+      assign channel_select[k] = channel_hit & (command_addr[5:4] == k);
+    end
+    for (g = 0; g < MEMORIES; g = g + 1) begin : memory_decode
+      assign memory_select[g] = memory_hit & (command_addr[9:6] == g);
+    end
+  endgenerate
 
   always @(posedge coreclk)
     if (!rst_n)
@@ -72,20 +88,32 @@ module cfr_core_regs #(parameter NGEN = 2) (
   always @(posedge coreclk)
     if (command_valid) begin
       decode_write <= command_write;
-      for (decode_index = 0; decode_index < 4; decode_index = decode_index + 1) begin
+      for (decode_index = 0; decode_index < 4; decode_index = decode_index + 1)
         decode_global[decode_index] <= global_hit & (command_addr[1:0] == decode_index[1:0]);
-        decode_channel[decode_index] <= channel_hit & (command_addr[5:4] == decode_index[1:0]);
-      end
-      for (decode_index = 0; decode_index < MEMORIES; decode_index = decode_index + 1)
-        decode_memory[decode_index] <= memory_hit & (command_addr[9:6] == decode_index[3:0]);
+      decode_channel <= channel_select;
+      decode_memory <= memory_select;
     end
+
+  // Command copies at the foot of each channel column. A column's copy loads only
+  // for a command to its own channel registers or pulse memories, so the four
+  // copies differ and synthesis keeps them apart. Bits 31:21 of the write data
+  // carry no field of a channel register or a pulse word.
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : column
+      always @(posedge coreclk)
+        if (command_valid && (channel_select[k] || (|memory_select[k*NGEN +: NGEN]))) begin
+          column_write[k] <= command_write;
+          column_addr[6*k +: 6] <= command_addr[5:0];
+          column_data[21*k +: 21] <= command_wdata[20:0];
+        end
+    end
+  endgenerate
 
   // pulse memory refusal, by the enable of the stage that owns each generator
   wire [MEMORIES-1:0] memory_stage_enabled;
   wire [3:0] memory_refused;
   wire memory_start;
 
-  genvar g;
   generate
     for (g = 0; g < MEMORIES; g = g + 1) begin : memory_owner
       localparam CHANNEL = g / NGEN;
@@ -94,7 +122,6 @@ module cfr_core_regs #(parameter NGEN = 2) (
     end
   endgenerate
 
-  genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : refusal
       assign memory_refused[k] = decode_valid & (|(decode_memory[k*NGEN +: NGEN] & memory_stage_enabled[k*NGEN +: NGEN]));
@@ -144,10 +171,10 @@ module cfr_core_regs #(parameter NGEN = 2) (
       cfr_channel_regs u_channel_regs (
         .coreclk           (coreclk),
         .rst_n             (channel_rst_n[k]),
-        .command           (command_valid & channel_hit & (command_addr[5:4] == k)),
+        .command           (command_valid & channel_select[k]),
         .command_write     (command_write),
         .command_offset    (command_addr[3:0]),
-        .wdata             (command_wdata),
+        .wdata             ({11'd0, column_data[21*k +: 21]}),
         .memory_refused    (memory_refused[k]),
         .status_clear      (arm_delay[1]),
         .stat_running      (stat_running[k]),
@@ -172,7 +199,8 @@ module cfr_core_regs #(parameter NGEN = 2) (
   // bridge round trip older, so no new pulse can start after that check.
   reg [4*NGEN-1:0] generator_busy;
   reg memory_waiting;
-  reg [4:0] memory_phase;
+  reg [4*NGEN-1:0] memory_issued;
+  reg [5:0] memory_phase;
   wire memory_issue;
 
   assign memory_issue = memory_waiting & ~(|(decode_memory & generator_busy));
@@ -191,20 +219,27 @@ module cfr_core_regs #(parameter NGEN = 2) (
   always @(posedge coreclk)
     if (!rst_n) begin
       memory_waiting <= 1'b0;
-      memory_access <= {MEMORIES{1'b0}};
-      memory_phase <= 5'd0;
+      memory_issued <= {MEMORIES{1'b0}};
+      memory_phase <= 6'd0;
     end else begin
       if (memory_start)
         memory_waiting <= 1'b1;
       else if (memory_issue)
         memory_waiting <= 1'b0;
-      memory_access <= {MEMORIES{memory_issue}} & decode_memory;
-      memory_phase <= {memory_phase[3:0], |memory_access};
+      memory_issued <= {MEMORIES{memory_issue}} & decode_memory;
+      memory_phase <= {memory_phase[4:0], |memory_issued};
     end
 
-  assign memory_write = command_write;
-  assign memory_addr = command_addr[5:0];
-  assign memory_wdata = command_wdata[20:0];
+  // the column's access register, with the channel's reset
+  generate
+    for (k = 0; k < 4; k = k + 1) begin : access
+      always @(posedge coreclk)
+        if (!channel_rst_n[k])
+          memory_access[k*NGEN +: NGEN] <= {NGEN{1'b0}};
+        else
+          memory_access[k*NGEN +: NGEN] <= memory_issued[k*NGEN +: NGEN];
+    end
+  endgenerate
 
   // Only the accessed memory's word is nonzero, and only in its answer cycle.
   // The words are gathered first in each channel between the partitions, where
@@ -263,14 +298,14 @@ module cfr_core_regs #(parameter NGEN = 2) (
     end else begin
       register_answer <= decode_valid & ~memory_start;
       register_ready <= register_answer;
-      response_valid <= register_ready | memory_phase[4];
+      response_valid <= register_ready | memory_phase[5];
     end
 
   // response_data is the held bus back to regclk and changes only with response_valid
   always @(posedge coreclk)
     if (register_ready)
       response_data <= decode_write ? 32'd0 : register_held;
-    else if (memory_phase[4])
+    else if (memory_phase[5])
       response_data <= decode_write ? 32'd0 : {11'd0, memory_held};
 
 endmodule

@@ -71,7 +71,6 @@ module cfr_top (
   // resets
   wire core_reset_n;
   wire reg_reset_n;
-  reg channel_reset_n;
 
   cfr_reset_sync u_core_reset_sync (
     .clk       (coreclk),
@@ -87,28 +86,54 @@ module cfr_top (
     .rst_n_out (reg_reset_n)
   );
 
-  // one register stage from the synchronizer out to the partitions
-  always @(posedge coreclk)
-    channel_reset_n <= core_reset_n;
+  // Core reset copies. The synchronizer drives only these seven registers: one
+  // each for the register map, the bridge and the alignment, and one at the foot
+  // of each channel column. Driven from the synchronizer itself, the register
+  // map's reset met a core cycle by 1.6 ps (top-route-6). Each load takes the
+  // reset through one copy, so the units leave reset in the same order as they
+  // did from the synchronizer, and the bridge's hold-off ends in the same cycle
+  // relative to the register map. The copies are equal, so keep stops synthesis
+  // from merging them.
+  reg map_reset_n;
+  reg bridge_reset_n;
+  reg align_reset_n;
 
-  // One reset register for each channel's registers in the top (its channel
-  // registers, clip count and generator busy bits). From the one synchronizer,
-  // the reset's buffer chain along the strip left those registers 63.1 ps short
-  // of a core cycle in the top's timing (top-route-4 trial). They leave reset
-  // one cycle after the register map and the bridge, and one cycle before the
-  // partitions; the bridge takes no command for 63 cycles after a core reset.
-  // The four copies are equal, so keep stops synthesis from merging them.
+  (* keep *)
+  always @(posedge coreclk)
+    map_reset_n <= core_reset_n;
+
+  (* keep *)
+  always @(posedge coreclk)
+    bridge_reset_n <= core_reset_n;
+
+  (* keep *)
+  always @(posedge coreclk)
+    align_reset_n <= core_reset_n;
+
+  // Each column's copy resets its channel's reset register and its pulse
+  // memories' reset registers. The channel's reset register drives that
+  // channel's registers in the top (channel registers, clip count, generator
+  // busy bits) and its partition, so these leave reset one cycle after the
+  // register map, the bridge and the alignment, together with the pulse
+  // memories, and one cycle before the partition's own registers.
+  wire [3:0] column_reset_n;
   wire [3:0] region_reset_n;
 
   genvar region;
   generate
     for (region = 0; region < 4; region = region + 1) begin : reset_region
+      reg column_n;
       reg reset_n;
 
       (* keep *)
       always @(posedge coreclk)
-        reset_n <= core_reset_n;
+        column_n <= core_reset_n;
 
+      (* keep *)
+      always @(posedge coreclk)
+        reset_n <= column_n;
+
+      assign column_reset_n[region] = column_n;
       assign region_reset_n[region] = reset_n;
     end
   endgenerate
@@ -154,7 +179,7 @@ module cfr_top (
     .done           (bridge_done),
     .read_data      (reg_rdata),
     .coreclk        (coreclk),
-    .core_rst_n     (core_reset_n),
+    .core_rst_n     (bridge_reset_n),
     .command_valid  (command_valid),
     .command_write  (command_write),
     .command_addr   (command_addr),
@@ -186,9 +211,9 @@ module cfr_top (
   wire [7:0] cfg_stage2_shape;
   wire [63:0] cfg_clip_limit;
   wire [MEMORIES-1:0] memory_access;
-  wire memory_write;
-  wire [5:0] memory_addr;
-  wire [20:0] memory_wdata;
+  wire [3:0] column_write;
+  wire [6*4-1:0] column_addr;
+  wire [21*4-1:0] column_data;
   wire [MEMORIES-1:0] pm_read;
   wire [6*MEMORIES-1:0] pm_addr;
   wire [21*MEMORIES-1:0] pm_data;
@@ -196,7 +221,7 @@ module cfr_top (
 
   cfr_core_regs #(.NGEN(NGEN)) u_core_regs (
     .coreclk              (coreclk),
-    .rst_n                (core_reset_n),
+    .rst_n                (map_reset_n),
     .channel_rst_n        (region_reset_n),
     .command_valid        (command_valid),
     .command_write        (command_write),
@@ -223,16 +248,16 @@ module cfr_top (
     .cfg_stage2_shape     (cfg_stage2_shape),
     .cfg_clip_limit       (cfg_clip_limit),
     .memory_access        (memory_access),
-    .memory_write         (memory_write),
-    .memory_addr          (memory_addr),
-    .memory_wdata         (memory_wdata),
+    .column_write         (column_write),
+    .column_addr          (column_addr),
+    .column_data          (column_data),
     .memory_read_data     (memory_read_data)
   );
 
   // alignment
   cfr_sysref_align u_sysref_align (
     .coreclk       (coreclk),
-    .rst_n         (core_reset_n),
+    .rst_n         (align_reset_n),
     .sysref        (sysref),
     .arm_request   (arm_request),
     .open_delay    (open_delay),
@@ -258,13 +283,13 @@ module cfr_top (
     for (g = 0; g < MEMORIES; g = g + 1) begin : pulse_memory
       cfr_pulse_ram u_pulse_ram (
         .coreclk        (coreclk),
-        .rst_n          (core_reset_n),
+        .rst_n          (column_reset_n[g / NGEN]),
         .generator_read (pm_read[g]),
         .generator_addr (pm_addr[6*g +: 6]),
         .access_enable  (memory_access[g]),
-        .access_write   (memory_write),
-        .access_addr    (memory_addr),
-        .access_data    (memory_wdata),
+        .access_write   (column_write[g / NGEN]),
+        .access_addr    (column_addr[6*(g / NGEN) +: 6]),
+        .access_data    (column_data[21*(g / NGEN) +: 21]),
         .read_data      (pm_data[21*g +: 21]),
         .access_read_data (memory_read_data[21*g +: 21])
       );
@@ -283,7 +308,7 @@ module cfr_top (
     .tx_valid             (tx0_valid),
     .tx_sat               (tx0_sat),
     .coreclk              (coreclk),
-    .core_rst_n           (channel_reset_n),
+    .core_rst_n           (region_reset_n[0]),
     .align_arm            (align_arm),
     .align_open           (align_open),
     .align_release        (align_release),
@@ -318,7 +343,7 @@ module cfr_top (
     .tx_valid             (tx1_valid),
     .tx_sat               (tx1_sat),
     .coreclk              (coreclk),
-    .core_rst_n           (channel_reset_n),
+    .core_rst_n           (region_reset_n[1]),
     .align_arm            (align_arm),
     .align_open           (align_open),
     .align_release        (align_release),
@@ -353,7 +378,7 @@ module cfr_top (
     .tx_valid             (tx2_valid),
     .tx_sat               (tx2_sat),
     .coreclk              (coreclk),
-    .core_rst_n           (channel_reset_n),
+    .core_rst_n           (region_reset_n[2]),
     .align_arm            (align_arm),
     .align_open           (align_open),
     .align_release        (align_release),
@@ -388,7 +413,7 @@ module cfr_top (
     .tx_valid             (tx3_valid),
     .tx_sat               (tx3_sat),
     .coreclk              (coreclk),
-    .core_rst_n           (channel_reset_n),
+    .core_rst_n           (region_reset_n[3]),
     .align_arm            (align_arm),
     .align_open           (align_open),
     .align_release        (align_release),
