@@ -36,12 +36,33 @@ reference but drift in phase, so all six clocks are asynchronous to each other.
 
 Resets are synchronous and active low, one per domain (``core_rst_n``,
 ``reg_rst_n``, ``rx0_rst_n`` to ``rx3_rst_n``). Each passes a two-flop
-synchronizer (``cfr_reset_sync``) on its own clock. The top synchronizes
-``core_rst_n`` once and sends it to the partitions through a register stage,
-and to each pulse memory's registers through a register beside its SRAM, so
-the memories leave reset one cycle after the top's registers and one cycle
-before the partitions, whose generators read them.
-Each partition synchronizes its own ``rx_rst_n``.
+synchronizer (``cfr_reset_sync``) on its own clock. Each partition
+synchronizes its own ``rx_rst_n``.
+
+The top synchronizes ``core_rst_n`` once, and the synchronizer drives only
+seven copy registers: one each for the register map, the bridge and the
+alignment, and one at the foot of each channel column. A column's copy drives
+that channel's reset register, which resets the channel's registers in the
+top, its clip count, its generator busy bits and its partition, and the reset
+register beside each SRAM of the column. No reset wire then runs the length
+of the strip and into its loads in one core cycle, which the single
+synchronizer output only just met (+1.6 ps in top-route-6). Every load sits
+exactly one register further from the synchronizer than before, so the
+memories still leave reset one cycle after the register map and one cycle
+before the partitions, whose generators read them, and the bridge's hold-off
+of 63 cycles ends in the same cycle relative to the register map. The table
+gives the first cycle in which each unit sees its reset high, counting the
+first core cycle with ``core_rst_n`` high as cycle 0.
+
+========================================================== =====
+Unit                                                       Cycle
+========================================================== =====
+register map, bridge, alignment                            3
+channel registers, clip counts, generator busy bits,       4
+pulse memories
+partitions                                                 5
+bridge takes a request                                     66
+========================================================== =====
 
 Sample format
 -------------
@@ -343,6 +364,20 @@ cycle as the register map in the strip, into registers beside them: from the
 register map's single decode registers the write enables and read mux of the
 channel farthest out missed a core cycle by 124.6 ps (top-route-3).
 
+The command bus is copied once per channel column in the same way. In the
+decode cycle the write bit, word address and write data (bits 20:0, the
+widest field) are loaded into registers at the foot of each column that the
+command addresses, and the channel's registers and SRAMs take them from
+there. A pulse memory access also passes an access register in its column
+before the one beside its SRAM. So the bus runs along the strip into the
+column registers and climbs a channel only from them. From the bridge's
+registers straight to the SRAMs, the write data missed a core cycle by
+40.2 ps (top-route-5). The column's access register adds one core cycle to
+a pulse memory access. The channel registers use the copied data in the
+cycle after the decode, as they used the bridge's before, so a register
+access keeps its length. The interface document gives both counts (section
+Register port).
+
 The same holds for every other net of the top: a wire from one channel to the
 next runs down to the strip and up again, two to three times as long as the
 straight line that placement, repair and the estimates assume, and no buffer
@@ -369,27 +404,37 @@ SRAMs. The size comes from the arithmetic fixed above: both lanes' squares
 and table look-ups in every stage, the three-chord bound of every sample, and
 multiplies split over two registers.
 
-The partition's core is sized for 58% final utilization. Scan flops and
-placement repair add about 7% to the synthesized area, so the core of
-87.102 x 200.34 um (die 88.182 x 201.42 um, 1:2.28) is 54% full after
-placement and leaves four points for the clock tree and hold repair. With a
-partition pitch of 99.792 um (the partition plus its channel, on a 0.432 um
-grid) the channels are 11.61 um wide, and the block is 439.6 x 218.7 um
-(2.01:1). It is less wide than planned because the channels and the keep-out
-column keep their widths while the partitions grew.
+The partition's core is sized for 58% final utilization. The RTL is frozen
+at commit 19c4bf0, and the frozen design synthesizes to 73,959 cells per
+partition and 7,387 in the top. Routed in its first outline (88.182 x
+201.42 um, channel-route-2), the partition held 78,876 cells whose area with
+the taps is 9,923 um2, 56.9% of that core. The outline is sized from that
+figure:
 
-The RTL is frozen at commit 19c4bf0. The frozen design synthesizes to 73,959
-cells per partition and 7,387 in the top. Routed, the partition holds 78,876
-cells (9,847 um2 of cell area, 56.9% of its core) and the top 12,403 of its
-own (top-route-6), 291,333 in the block. So the partition outline above gives
-the 58% target with a little room, and the block stays 439.6 x 218.7 um.
-These are the outline figures for the limits:
+1. A core of 9,923 / 0.58 = 17,110 um2 fills to 58%.
+2. The block is four partition pitches, the keep-out column (40.43 um with
+   the core margin) and nothing else in x, and one partition height plus the
+   south strip and the north and core margins (17.28 um) in y. With channels
+   of about 11.6 um, a block of 2.2:1 needs a partition about 92.0 um wide,
+   and 17,110 um2 then gives a height of about 188.3 um of core.
+3. The core is rounded to the placement grid, 1684 sites (90.936 um) by 698
+   rows (188.46 um, an even count so that both rails end alike), which is
+   17,138 um2 and 57.9% full. The die adds the 0.54 um ring, 92.016 x
+   189.54 um (17,440.7 um2, 1:2.06).
+4. The partition pitch is the partition plus a 12 um channel, rounded down to
+   the 0.432 um grid, 103.68 um, so the channels are 11.664 um wide. The
+   block comes out 455.152 x 206.82 um (94,134.5 um2, 2.20:1).
+
+Both dies lie within the outline limits (partition at most 17,600 um2, block
+at most 94,900 um2 and 2.1 to 2.3:1), which allow 1% for the grid. Pins,
+SRAMs, straps, clock spines and feed points are placed by query from the die
+and the partitions' positions, so no coordinate changes with the outline.
 
 =============== ===================== ============== ==========
-Level           Die (um)              Area (um2)     Cells
+Level           Die (um)              Area (um2)     Ratio
 =============== ===================== ============== ==========
-partition       88.182 x 201.42       17,761.6       78,876
-block           439.6 x 218.7         96,140.5       291,333
+partition       92.016 x 189.54       17,440.7       1:2.06
+block           455.152 x 206.82      94,134.5       2.20:1
 =============== ===================== ============== ==========
 
 Clock trees

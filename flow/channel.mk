@@ -56,6 +56,11 @@ channel-route:
 channel-final:
 	$(CHANNEL_FLOW) finish
 
+# The routed partition for the top's views; built only when it is missing, as in a
+# clean checkout
+$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb:
+	$(MAKE) channel-final
+
 channel-early:
 	signoff run signoff/cfr_channel.toml --early $(CHANNEL_RESULTS)/3_3_place_gp.odb
 

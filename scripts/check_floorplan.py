@@ -12,6 +12,9 @@ except ImportError:
     # odb is only importable inside OpenROAD's own Python
     os.execvp("openroad", ["openroad", "-no_splash", "-exit", "-python", os.path.abspath(__file__)] + sys.argv[1:])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from outline_limits import outline_goals  # noqa: E402
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 
 
@@ -76,6 +79,8 @@ def check_channel(block, settings, checks, args):
 
     print("outline")
     checks.expect(2.0 <= height / width <= 2.6, f"partition is tall: {width:.3f} x {height:.3f} um, 1:{height / width:.2f}")
+    area_limit = outline_goals("cfr_channel")["die_area_um2"]["max"]
+    checks.expect(width * height <= area_limit, f"die area {width * height:,.1f} um2, at most {area_limit:,}")
     used = utilisation(block)
     checks.expect(used <= args.max_utilisation,
                   f"utilisation {used:.1f}% of the core, at most {args.max_utilisation:.0f}%")

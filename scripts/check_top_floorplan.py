@@ -12,6 +12,9 @@ except ImportError:
     # odb is only importable inside OpenROAD's own Python
     os.execvp("openroad", ["openroad", "-no_splash", "-exit", "-python", os.path.abspath(__file__)] + sys.argv[1:])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from outline_limits import outline_goals  # noqa: E402
+
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
 PARTITION = "cfr_channel"
 KEEPOUT_UM = 40.0
@@ -57,7 +60,12 @@ def check_top(block, settings, checks):
     height = (die[3] - die[1]) / units
 
     print("outline")
-    checks.expect(1.9 <= width / height <= 2.6, f"block is wide: {width:.3f} x {height:.3f} um, {width / height:.2f}:1")
+    goals = outline_goals("cfr_top")
+    aspect = goals["die_aspect_ratio"]
+    checks.expect(aspect["min"] <= width / height <= aspect["max"],
+                  f"block {width:.3f} x {height:.3f} um, {width / height:.2f}:1, from {aspect['min']} to {aspect['max']}")
+    area_limit = goals["die_area_um2"]["max"]
+    checks.expect(width * height <= area_limit, f"die area {width * height:,.1f} um2, at most {area_limit:,}")
 
     print("partitions")
     partitions = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == PARTITION),

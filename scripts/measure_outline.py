@@ -11,6 +11,9 @@ except ImportError:
     # odb is only importable inside OpenROAD's own Python
     os.execvp("openroad", ["openroad", "-no_splash", "-exit", "-python", os.path.abspath(__file__)] + sys.argv[1:])
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from outline_limits import outline_goals  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PARTITION = "cfr_channel"
 
@@ -39,7 +42,8 @@ def main():
     parser.add_argument("--level", choices=("top", "channel"), default="top")
     parser.add_argument("--channel-odb", default=os.path.join(ROOT, "build/chflow/results/asap7/cfr_channel/base/6_final.odb"))
     parser.add_argument("--top-odb", default=os.path.join(ROOT, "build/topflow/results/asap7/cfr_top/base/6_final.odb"))
-    parser.add_argument("--max-utilization", type=float, default=58.0)
+    parser.add_argument("--utilization", type=float, default=58.0)
+    parser.add_argument("--utilization-tolerance", type=float, default=0.5)
     parser.add_argument("--max-channel", type=float, default=12.0)
     args = parser.parse_args()
 
@@ -56,12 +60,23 @@ def main():
     block = load(args.channel_odb)
     cells, core = utilization(block)
     used = 100.0 * cells / core
-    result = "pass" if used <= args.max_utilization else "FAIL"
+    low = args.utilization - args.utilization_tolerance
+    high = args.utilization + args.utilization_tolerance
+    result = "pass" if low <= used <= high else "FAIL"
     rows.append(("partition standard cells", f"{cells:.1f} um2", "", ""))
     rows.append(("partition core", f"{core:.1f} um2", "", ""))
-    rows.append(("partition utilization", f"{used:.2f} %", f"at most {args.max_utilization:g} %", result))
+    rows.append(("partition utilization", f"{used:.2f} %", f"{low:g} to {high:g} %", result))
     if result == "FAIL":
-        failures.append(f"partition utilization {used:.2f}% over {args.max_utilization:g}%")
+        failures.append(f"partition utilization {used:.2f}% outside {low:g} to {high:g}%")
+    units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    area = die.dx() * die.dy() / units / units
+    area_limit = outline_goals("cfr_channel")["die_area_um2"]["max"]
+    result = "pass" if area <= area_limit else "FAIL"
+    rows.append(("partition die", f"{die.dx() / units:.3f} x {die.dy() / units:.3f}", "", ""))
+    rows.append(("partition die area", f"{area:.1f} um2", f"at most {area_limit:,}", result))
+    if result == "FAIL":
+        failures.append(f"partition die area {area:.1f} um2 over {area_limit:,}")
 
     # Top
     if args.level == "top":
@@ -83,8 +98,17 @@ def main():
         height = die.dy() / units
         rows.append(("die width", f"{width:.3f} um", "", ""))
         rows.append(("die height", f"{height:.3f} um", "", ""))
-        rows.append(("die area", f"{width * height:.1f} um2", "", ""))
-        rows.append(("aspect ratio", f"{width / height:.2f}:1", "", ""))
+        goals = outline_goals("cfr_top")
+        area_limit = goals["die_area_um2"]["max"]
+        result = "pass" if width * height <= area_limit else "FAIL"
+        rows.append(("die area", f"{width * height:.1f} um2", f"at most {area_limit:,}", result))
+        if result == "FAIL":
+            failures.append(f"block die area {width * height:.1f} um2 over {area_limit:,}")
+        aspect = goals["die_aspect_ratio"]
+        result = "pass" if aspect["min"] <= width / height <= aspect["max"] else "FAIL"
+        rows.append(("aspect ratio", f"{width / height:.3f}:1", f"{aspect['min']} to {aspect['max']}", result))
+        if result == "FAIL":
+            failures.append(f"block aspect ratio {width / height:.3f} outside {aspect['min']} to {aspect['max']}")
 
     print(f"{'figure':<28} {'measured':>14}  {'limit':<18} result")
     for name, value, limit, result in rows:

@@ -27,13 +27,13 @@ export ABC_AREA = 1
 export SYNTH_MEMORY_MAX_BITS = 8192
 
 # Floorplan
-# Core 87.102 x 200.34 um (1613 sites by 742 rows, 17,450 um2), tall at 1:2.3.
-# Synthesis gives 8,780 um2 of cells and the scan flops and placement repair
-# add 7%, so the placed 9,430 um2 fill 54% and leave 4 points of the core for
-# the clock tree and hold repair up to 58%. A 0.54 um ring keeps the north and
-# south M5 pins clear of the M5 straps.
-export CORE_AREA = 0.54 0.54 87.642 200.88
-export DIE_AREA = 0 0 88.182 201.42
+# Core 90.936 x 188.46 um (1684 sites by 698 rows, 17,138 um2), tall at 1:2.07.
+# The routed cells and taps of the frozen partition take 9,923 um2, which fills
+# this core to 57.9%. The width sets the block's 2.2:1 with the top's channels,
+# south strip and keep-out column (plan, Size and outline). A 0.54 um ring keeps
+# the north and south M5 pins clear of the M5 straps.
+export CORE_AREA = 0.54 0.54 91.476 189.0
+export DIE_AREA = 0 0 92.016 189.54
 export FOOTPRINT_TCL = $(CHANNEL_FLOW_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_ROOT)/flow/restore_sdc.tcl

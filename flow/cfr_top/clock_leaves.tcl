@@ -1,11 +1,13 @@
-# Leaf buffers beside their registers, on the routed top
+# Leaf buffers beside their registers
 #
 # A split leaf keeps its old buffer where the tree builder put it, in the
 # middle of the whole leaf, so the half that it keeps can lie 74 um away.
 # Three registers of such a leaf saw 61.4 ps of clock slew at TT in sign-off
-# (top-route-4). Each leaf buffer farther than the span from any of its
-# registers moves to their centre, the rest of the design is held in place,
-# and only the moved buffers' nets are routed again.
+# (top-route-4). At the clock tree every leaf buffer goes to the centre of its
+# registers (centre). On the routed top, a leaf buffer that still stands
+# farther than the span from one of its registers moves there too, the rest
+# of the design is held in place, and only the moved buffers' nets are routed
+# again (move).
 
 namespace eval clock_leaves {}
 
@@ -15,16 +17,20 @@ proc clock_leaves::far_leaves {limit} {
   foreach net [$block getNets] {
     set leaf ""
     set sinks {}
+    set registers 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set leaf [$iterm getInst]
       } elseif {[$iterm isInputSignal]} {
+        if {[[$iterm getMTerm] getName] ni {CLK clk}} {
+          set registers 0
+        }
         set box [[$iterm getInst] getBBox]
         lappend sinks [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
       }
     }
-    if {$leaf eq "" || ![llength $sinks]} continue
-    if {![regexp {^clkbuf_leaf_.*_regs(_part[0-9]+)*$} [$leaf getName]]} continue
+    if {$leaf eq "" || ![llength $sinks] || !$registers} continue
+    if {![string match clkbuf_* [$leaf getName]]} continue
     set box [$leaf getBBox]
     set leaf_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set leaf_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -42,6 +48,17 @@ proc clock_leaves::far_leaves {limit} {
     }
   }
   return $found
+}
+
+proc clock_leaves::centre {} {
+  set leaves [far_leaves -1]
+  foreach entry $leaves {
+    lassign $entry leaf x y farthest count
+    set master [$leaf getMaster]
+    $leaf setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $leaf setPlacementStatus PLACED
+  }
+  puts "clock_leaves.tcl: [llength $leaves] leaf buffers placed at the centre of their registers"
 }
 
 proc clock_leaves::move {span} {

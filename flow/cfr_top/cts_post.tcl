@@ -59,6 +59,11 @@ while {[llength $leaves]} {
 }
 puts "cts_post.tcl: $leaf_splits splits of leaves wider than $::env(CLOCK_LEAF_SPAN) um"
 
+# Leaf buffers at the centre of their registers; detailed placement after the
+# repair legalizes them
+source [file join [file dirname [info script]] clock_leaves.tcl]
+clock_leaves::centre
+
 # Each SRAM's clock pin joins the leaf net of the nearest flop on its clock that
 # no clock gate drives.
 source [file join [file dirname [info script]] .. scan_stitch.tcl]
