@@ -48,6 +48,11 @@ source $platform/setRC.tcl
 if {$stage eq "routed"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+  # OpenSTA times with the extraction only once it is read back as SPEF
+  set extracted [file join $out ${name}_$corner.spef]
+  write_spef $extracted
+  read_spef $extracted
 } else {
   estimate_parasitics -placement
 }

@@ -3,10 +3,14 @@ include = "signoff/cfr_channel.limits.toml"
 design = "designs/cfr_channel.json"
 patience = 3
 
+# Flow work folders; a trial build is judged with -D channel_work=... -D top_work=...
+[vars]
+channel_work = "build/chflow"
+
 [files]
-synth = "build/chflow/results/asap7/cfr_channel/base/1_2_yosys.v"
-odb = "build/chflow/results/asap7/cfr_channel/base/6_final.odb"
-gds = "build/chflow/results/asap7/cfr_channel/base/6_final.gds"
+synth = "$channel_work/results/asap7/cfr_channel/base/1_2_yosys.v"
+odb = "$channel_work/results/asap7/cfr_channel/base/6_final.odb"
+gds = "$channel_work/results/asap7/cfr_channel/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,10 +3,15 @@ include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top_feeds.toml"]
 design = "design.json"
 patience = 3
 
+# Flow work folders; a trial build is judged with -D channel_work=... -D top_work=...
+[vars]
+channel_work = "build/chflow"
+top_work = "build/topflow"
+
 [files]
-synth = "build/topflow/results/asap7/cfr_top/base/1_2_yosys.v"
-odb = "build/topflow/results/asap7/cfr_top/base/6_final.odb"
-gds = "build/topflow/results/asap7/cfr_top/base/6_final.gds"
+synth = "$top_work/results/asap7/cfr_top/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/cfr_top/base/6_final.odb"
+gds = "$top_work/results/asap7/cfr_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,9 +30,9 @@ name = "fakeram7_64x21"
 # The partition's abstract and timing views, written from its placed database by make top-abstract
 [[macro]]
 name = "cfr_channel"
-lef = "build/topflow/channel_views/cfr_channel.lef"
-gds = "build/chflow/results/asap7/cfr_channel/base/6_final.gds"
-lib = { slow = "build/topflow/channel_views/cfr_channel_slow.lib", typical = "build/topflow/channel_views/cfr_channel_typical.lib", fast = "build/topflow/channel_views/cfr_channel_fast.lib" }
+lef = "$top_work/channel_views/cfr_channel.lef"
+gds = "$channel_work/results/asap7/cfr_channel/base/6_final.gds"
+lib = { slow = "$top_work/channel_views/cfr_channel_slow.lib", typical = "$top_work/channel_views/cfr_channel_typical.lib", fast = "$top_work/channel_views/cfr_channel_fast.lib" }
 
 # Register bridge
 [[crossing]]

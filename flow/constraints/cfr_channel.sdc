@@ -65,7 +65,15 @@ if {$scan_state ne "free"} {
 }
 
 # Drivers, loads and derates
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {coreclk rxclk}]
+# The clock pins get a transition budget rather than a driving cell, so that
+# the flow, sign-off and the timing views all see the edge that the top's tree
+# delivers. Each figure is the SS slew at the partition's root buffers in flat
+# timing of the routed top, less the 49 ps (coreclk) and 2 ps (rxclk) that the
+# pin's own wire adds, rounded up by about 3 ps.
+set coreclk_pin_transition 65
+set rxclk_pin_transition 25
+set_input_transition $coreclk_pin_transition [get_ports coreclk]
+set_input_transition $rxclk_pin_transition [get_ports rxclk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
 set_load 5 [all_outputs]
 set_timing_derate -early 0.95 -cell_delay
