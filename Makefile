@@ -107,8 +107,8 @@ signoff: views
 
 signoff-runs:
 	status=0; \
-	signoff run signoff/cfr_channel.toml || status=1; \
-	signoff run signoff/cfr_top.toml || status=1; \
+	signoff run signoff/cfr_channel.toml --record || status=1; \
+	signoff run signoff/cfr_top.toml --record || status=1; \
 	exit $$status
 
 own-checks:
