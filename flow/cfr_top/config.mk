@@ -84,6 +84,7 @@ export SPINE_STEP = 40
 export CHANNEL_CLOCK_LATENCY = 200
 export CLOCK_DELAY_BUFFER = BUFx2_ASAP7_75t_SL
 export CLOCK_DELAY_STEP = 15
+export PARTITION_CLOCK_DRIVER = BUFx12f_ASAP7_75t_SL
 export CLOCK_BALANCE_TOLERANCE = 10
 export CLOCK_LEAF_SPAN = 60
 # Nets that reach into more than one channel get a buffer at each channel's

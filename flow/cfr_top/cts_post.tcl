@@ -136,6 +136,7 @@ estimate_parasitics -placement
 # partition pin, until all groups are within CLOCK_BALANCE_TOLERANCE of the
 # latest one.
 set ::delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+set ::partition_driver [[ord::get_db] findMaster $::env(PARTITION_CLOCK_DRIVER)]
 set ::delay_count 0
 
 proc clock_groups {} {
@@ -197,6 +198,13 @@ proc insert_clock_delay {iterm count} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net $output
+  }
+
+  # A partition's clock pin carries its whole root net, so the last buffer of
+  # its chain is a strong one. A BUFx2 there gave 86 ps of slew at the pin at
+  # SS against the partition's 65 ps budget (top-route-6 on the corrected views).
+  if {[[$iterm getInst] getMaster] isBlock} {
+    $buffer swapMaster $::partition_driver
   }
   $iterm connect $net
 }
