@@ -6,7 +6,7 @@ set mode $::env(SDC_MODE)
 if { $level ni {top channel} } {
   error "flat_design.tcl: unknown level $level"
 }
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 set platform $::env(PLATFORM_DIR)
 
 # Inputs
