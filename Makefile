@@ -71,7 +71,11 @@ include flow/review_ngen4.mk
 VIEWS_DIR = $(CURDIR)/build/views
 TOP_MACRO_LIBS = $(CHANNEL_VIEWS)/cfr_channel_CORNER.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x21.lib
 
-views: top-final
+views: views-build
+	$(MAKE) views-check
+
+.PHONY: views-build
+views-build: top-final
 	$(MAKE) views-only
 
 .PHONY: views-only
@@ -99,17 +103,43 @@ views-only:
 	  done; \
 	done
 
+# The views against flat timing, the pin plan and the layouts. The check reads
+# GDS with KLayout's Python module, which the machine's PYTHON_EXE provides.
+VIEWS_CHECK_DIR = $(CURDIR)/build/views_check
+VIEWS_CHECK_THREADS ?= 4
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+
+.PHONY: views-check
+views-check:
+	$(KLAYOUT_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR) \
+	  --threads $(VIEWS_CHECK_THREADS) --python-odb $(PYTHON)
+
 # Sign-off from a clean checkout: both levels to GDS with their views, the
 # signoff command at both levels, then the project's own checks. Every step
 # runs; the target fails at the end if any of them failed.
-signoff: views
-	$(MAKE) signoff-runs own-checks
+signoff: views-build
+	$(MAKE) -k signoff-runs own-checks views-check link-skew
 
 signoff-runs:
 	status=0; \
 	signoff run signoff/cfr_channel.toml --record || status=1; \
 	signoff run signoff/cfr_top.toml --record || status=1; \
 	exit $$status
+
+# Documents written from the databases and the bench: the Gray pointer buses from
+# flat timing of the whole block in every mode and corner (the top's flat timing
+# of the own checks), and the link skew record of the aligning bench runs
+.PHONY: gray-report link-skew
+GRAY_BUILD ?= build/flat/top
+GRAY_THREADS ?= 4
+LINK_SKEW_BUILD ?= build/link_skew
+
+gray-report:
+	scripts/flat_timing.sh --level top --out $(GRAY_BUILD) --threads $(GRAY_THREADS) --jobs 2 \
+	  --gray-rst doc/gray_buses.rst
+
+link-skew:
+	$(PYTHON) scripts/link_skew.py --build $(LINK_SKEW_BUILD) --output doc/link_skew.rst
 
 own-checks:
 	status=0; \
@@ -119,7 +149,7 @@ own-checks:
 	scripts/flat_timing.sh --level channel --out build/flat/channel --threads 4 --jobs 4 || status=1; \
 	tclsh scripts/clock_report.tcl -level channel -out build/flat/channel_clocks -threads 4 || status=1; \
 	$(PYTHON) scripts/measure_outline.py --level channel || status=1; \
-	scripts/flat_timing.sh --level top --out build/flat/top --threads 4 --jobs 2 || status=1; \
+	$(MAKE) gray-report || status=1; \
 	tclsh scripts/clock_report.tcl -level top -out build/flat/top_clocks -threads 4 || status=1; \
 	$(PYTHON) scripts/measure_outline.py --level top || status=1; \
 	exit $$status

@@ -127,7 +127,8 @@ dict for {boundary patterns} $boundaries {
 # Gray pointer buses
 # Each bit is timed from its source flop's clock pin to the first synchronizer
 # flop's D. The delay leaves the launch clock's latency out, the arrival keeps
-# it, because the spread between bits includes the skew of the source flops.
+# it, and the capture figure is the clock arrival at the synchronizer flop, so
+# that the spread between bits can include the skew of both trees.
 # An ideal clock's pin arrival holds the unbuffered net's delay, which the
 # data path does not start from, so it counts as zero.
 set buses {
@@ -172,19 +173,34 @@ foreach owner $owners {
         continue
       }
       set arrival [[[lindex $ends 0] path] arrival]
+      set capture_pin [[dict get $flops target $bit] find_pin CLK]
       set launch 0
+      set capture 0
       if { $::clock_tree_built } {
-        set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
-        if { $clock_path eq "NULL" } {
-          lappend failures "no clock arrival at [get_full_name $clock_pin]"
+        set clock_arrivals {}
+        foreach pin [list $clock_pin $capture_pin] {
+          set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+          if { $clock_path eq "NULL" } {
+            lappend failures "no clock arrival at [get_full_name $pin]"
+            break
+          }
+          lappend clock_arrivals [$clock_path arrival]
+        }
+        if { [llength $clock_arrivals] != 2 } {
           continue
         }
-        set launch [$clock_path arrival]
+        lassign $clock_arrivals launch capture
+      }
+      set clock_names {}
+      foreach pin [list $clock_pin $capture_pin] {
+        set names [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+        lappend clock_names [expr { [llength $names] ? [join $names ,] : "none" }]
       }
       set delay [expr { $arrival - $launch }]
       set gray_max [expr { max($gray_max, $delay) }]
-      puts $gray [format "%s %s %d %.1f %.1f %s %s" $owner $bus $bit [expr { $delay * 1e12 }] \
-        [expr { $arrival * 1e12 }] [get_full_name $clock_pin] [get_full_name $data_pin]]
+      puts $gray [format "%s %s %d %.1f %.1f %.1f %s %s %s %s" $owner $bus $bit [expr { $delay * 1e12 }] \
+        [expr { $arrival * 1e12 }] [expr { $capture * 1e12 }] {*}$clock_names \
+        [get_full_name $clock_pin] [get_full_name $data_pin]]
     }
   }
 }

@@ -3,18 +3,20 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-usage="usage: flat_timing.sh [--level top|channel] [--modes 'func shift'] [--corners 'slow fast']
-       [--out DIR] [--threads N] [--jobs N] [--estimate STAGE] [--gray-max-delay PS] [--gray-max-spread PS]"
+usage="usage: flat_timing.sh [--level top|channel] [--modes 'func shift'] [--corners 'slow typical fast']
+       [--out DIR] [--threads N] [--jobs N] [--estimate STAGE] [--gray-max-delay PS] [--gray-max-spread PS]
+       [--gray-rst FILE]"
 
 level=top
 modes="func shift"
-corners="slow fast"
+corners="slow typical fast"
 out=$root/build/flat
 threads=4
 jobs=1
 estimate=
 gray_max_delay=600
 gray_max_spread=150
+gray_rst=
 while [ $# -gt 0 ]; do
   case $1 in
     --level) level=$2; shift 2 ;;
@@ -26,6 +28,7 @@ while [ $# -gt 0 ]; do
     --estimate) estimate=$2; shift 2 ;;
     --gray-max-delay) gray_max_delay=$2; shift 2 ;;
     --gray-max-spread) gray_max_spread=$2; shift 2 ;;
+    --gray-rst) gray_rst=$2; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
 done
@@ -87,7 +90,18 @@ for path in $inputs; do
   fi
 done
 [ $missing -eq 0 ] || exit 1
-rm -f "$out"/flat_*.log "$out"/summary_*.txt "$out"/gray_*.txt "$out"/gray_report.txt
+rm -f "$out"/flat_*.log "$out"/summary_*.txt "$out"/gray_*.txt "$out"/gray_report.txt "$out"/inputs.txt
+
+# Input record for the Gray bus document
+{
+  echo "commit $(git -C "$root" describe --always --dirty --abbrev=12 2>/dev/null || echo unknown)"
+  for path in $inputs; do
+    echo "input $(md5sum "$path" | cut -d' ' -f1) ${path#"$root"/}"
+  done
+  if [ -n "$estimate" ]; then
+    echo "estimate $estimate"
+  fi
+} > "$out/inputs.txt"
 
 # Sessions, one per mode and corner
 session() {
@@ -123,8 +137,12 @@ while [ $running -gt 0 ]; do
   running=$((running - 1))
 done
 
+gray_options=()
+if [ -n "$gray_rst" ]; then
+  gray_options=(-rst "$gray_rst")
+fi
 tclsh "$root/scripts/gray_report.tcl" -modes "$modes" -corners "$corners" \
-  -max_delay "$gray_max_delay" -max_spread "$gray_max_spread" "$out" || status=1
+  -max_delay "$gray_max_delay" -max_spread "$gray_max_spread" "${gray_options[@]}" "$out" || status=1
 if [ -n "$estimate" ]; then
   echo "flat_timing.sh: $estimate databases with estimated parasitics, not for sign-off"
 fi

@@ -1236,6 +1236,31 @@ module cfr_top_tb;
     $display("FIGURE latency_spread_cycles %0d", worst_spread);
   endtask
 
+  // Alignment record of the skew runs, one ALIGN line per alignment and one WINDOW
+  // line for the traffic checked after it
+  longint record_compared = 0;
+  int record_errors = 0;
+
+  function automatic void print_alignment_record(int number);
+    string line;
+    line = $sformatf("ALIGN %0d stop %0d sysref %0d release %0d", number, last_drop, last_sysref,
+                     last_sysref + release_delay);
+    for (int k = 0; k < channels; k++)
+      line = {line, $sformatf(" ch%0d %0d %0d %0d", k, link_skew[k], link_phase_target[k],
+                              started(k) ? monitor_first[k] : -1)};
+    $display("%s", line);
+    record_compared = compared_words;
+    record_errors = errors;
+  endfunction
+
+  function automatic void print_window_record(int number);
+    longint fewest;
+    fewest = NEVER;
+    for (int k = 0; k < channels; k++) if (monitor_words[k] < fewest) fewest = monitor_words[k];
+    $display("WINDOW %0d words %0d compared %0d errors %0d", number, fewest, compared_words - record_compared,
+             errors - record_errors);
+  endfunction
+
   // workload: sustained traffic on all four channels
   task automatic test_workload();
     real rate;
@@ -1286,7 +1311,9 @@ module cfr_top_tb;
     plan_sysref();
     allow_starts(4'hf);
     finish_alignment(4'hf);
+    print_alignment_record(0);
     wait_words(4'hf, 96);
+    print_window_record(0);
     foreach (covered[i]) covered[i] = 1'b0;
     count = 0;
     estimate = -1;
@@ -1304,6 +1331,7 @@ module cfr_top_tb;
       arm_alignment(1'b0);
       allow_starts(4'hf);
       finish_alignment(4'hf);
+      print_alignment_record(iteration + 1);
       if (last_drop < 0) fatal("no tx_valid fall after an arm in traffic");
       estimate = last_drop - arm_request_cycle;
       phase = int'(modulo(last_drop - sysref_phase, 64));
@@ -1312,6 +1340,7 @@ module cfr_top_tb;
       if (last_sysref - last_drop < gap_min) gap_min = last_sysref - last_drop;
       if (last_sysref - last_drop > gap_max) gap_max = last_sysref - last_drop;
       wait_words(4'hf, 96);
+      print_window_record(iteration + 1);
       if (iteration % 4 == 3) expect_all_status(RUNNING);
     end
     if (count < 64) report($sformatf("the arm reached only %0d of 64 SYSREF phases", count));
@@ -1359,8 +1388,10 @@ module cfr_top_tb;
     plan_sysref();
     allow_starts(4'hf);
     finish_alignment(4'hf);
+    print_alignment_record(0);
     drift_on = 1'b1;
     wait_words(4'hf, 320);
+    print_window_record(0);
     for (int iteration = 1; iteration < 2 * channels; iteration++) begin
       drift_on = 1'b0;
       sysref_allowed_from = core_cycle + 1;
@@ -1371,8 +1402,10 @@ module cfr_top_tb;
       if (iteration == 4) plan_sysref();
       allow_starts(4'hf);
       finish_alignment(4'hf);
+      print_alignment_record(iteration);
       drift_on = 1'b1;
       wait_words(4'hf, 320);
+      print_window_record(iteration);
       expect_all_status(RUNNING);
     end
     drift_on = 1'b0;
