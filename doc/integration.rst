@@ -1,0 +1,297 @@
+Spindletree-CFR integration notes
+=================================
+
+``cfr_top`` is a hard block for the transmit DAC's digital core. It sits
+between the JESD204C link receiver on its north side and the interpolators on
+its south side, with the register fabric on its west side. Inside it are four
+copies of the channel partition ``cfr_channel`` in a row, eight pulse SRAMs
+(``fakeram7_64x21``) in the channels between and east of them, and the top's
+own logic in a strip along the south edge. These notes cover what the chip team
+needs to place, connect, time and power the block. What the ports and registers
+do is specified in the Spindletree-CFR interface document, and the floorplan,
+clocking and power grid are derived in the Spindletree-CFR design plan.
+
+Outline and keep-out
+--------------------
+
+The outline is being resized. The table gives both the figures of the design
+plan (section Size and outline) as it stands and those of the hand-off views
+built from the current databases, and the views are rebuilt once the new
+outline is routed. Pins, SRAMs, straps and the keep-out are placed by query
+from the die and the partitions' positions, so the pin map below holds for
+either outline, while the coordinates quoted in it are those of the current
+views.
+
+=============== ===================== ======================== ===================
+Level           Design plan (um)      Current views (um)       Source of the views
+=============== ===================== ======================== ===================
+``cfr_channel`` 92.016 x 189.54       88.182 x 201.42 (1:2.28) channel-route-2
+``cfr_top``     455.152 x 206.82      439.6 x 218.7 (2.01:1)   top-route-6
+=============== ===================== ======================== ===================
+
+The sampling-clock PLL is placed by the chip in a 40 x 40 um keep-out at the
+block's south-east corner, inside the block's outline. There the block has no
+cells, no rows, no supply wires and a routing blockage on every layer, so the
+PLL and its own wires may use every layer of the corner.
+
+The block routes its signals and its supply on M1 to M7, and the chip owns
+M8 and above. Note that the abstract (``cfr_top.lef``) as written obstructs
+every layer over the whole outline, M8, M9 and Pad included, so a chip router
+that honours it will neither cross the block nor drop the M8 supply straps
+that feed it (see Power). Until the abstract is written with M1 to M7 only,
+the chip must lift the obstruction above M7.
+
+Pin map
+-------
+
+Every signal pin is on M4 or M5 and lies on the die edge. A link's pins lie
+over its own partition, and an interpolator's under it, so that each channel's
+data runs straight through the block from north to south.
+
+======== =========================================== ===== ====================================
+Edge     Pins                                        Layer Place (current views)
+======== =========================================== ===== ====================================
+north    ``rx{k}_data``, ``rx{k}_valid``,            M5    over partition ``u_ch{k}``, for
+         ``rx{k}_somb``, ``rxclk{k}``,                     ``k = 0`` x 2.4 to 86.6 um, each next
+         ``rx{k}_rst_n``                                   channel 99.792 um further east
+south    ``tx{k}_data``, ``tx{k}_valid``,            M5    under partition ``u_ch{k}``, for
+         ``tx{k}_sat``                                     ``k = 0`` x 34.0 to 72.5 um
+south    ``coreclk``, ``core_rst_n``, ``sysref``     M5    between ``u_ch1`` and ``u_ch2``,
+                                                           x 188.4 to 200.0 um
+west     ``regclk``, ``reg_rst_n``, ``reg_req``,     M4    in the south strip, y 4.2 to 14.0 um
+         ``reg_we``, ``reg_addr``, ``reg_wdata``,
+         ``reg_ack``, ``reg_rdata``, ``scan_en``,
+         ``scan_mode``, ``scan_in``, ``scan_out``
+east     none                                              the keep-out column
+======== =========================================== ===== ====================================
+
+The partition's own pins (for a chip that places ``cfr_channel`` directly) keep
+the same sides: link pins north, output, core clock, configuration, status and
+scan pins south, and the pulse memory pins on the east edge, stage 1's
+generators in the upper half and stage 2's in the lower.
+
+Clocks
+------
+
+All six clocks are asynchronous to each other, and each runs at its own
+frequency in every mode.
+
+======== ============== ============== ======
+Clock    Pin            Period, func   Shift
+======== ============== ============== ======
+coreclk  ``coreclk``    813.8 ps       10 ns
+rxclk k  ``rxclk{k}``   813.8 ps       10 ns
+regclk   ``regclk``     10 ns          10 ns
+======== ============== ============== ======
+
+The block's trees start at its clock pins. The views are written with zero
+source latency, so the chip delivers each clock to its pin as an edge at time
+zero, driven as by a BUFx4 (the driving cell of the block's constraints), and
+balances its own trees to the block's pins. The insertion delay inside the
+block, from the pin to the clock pins of the registers, is taken from flat
+timing of top-route-6 (``build/flat/top_clocks/clock_report.txt``):
+
+=========== ============================ ============================
+Clock       SS, min / mean / max (ps)    FF, min / mean / max (ps)
+=========== ============================ ============================
+coreclk     342.8 / 379.2 / 402.4        224.2 / 245.2 / 264.5
+rxclk0-3    87.4 / 91.1 / 96.0           53.8 / 57.8 / 63.2
+regclk      52.2 / 53.8 / 55.2           31.8 / 33.6 / 35.0
+=========== ============================ ============================
+
+coreclk's figures include the pulse SRAMs and every partition flop. The SRAMs'
+clock pins are among its earliest sinks.
+
+Port budgets
+------------
+
+The budgets in ``flow/constraints/cfr_top.sdc`` are counted from the block's
+mean clock arrival, not from the clock pin. Each input and output delay names
+a reference register whose clock arrival lies nearest the mean of its domain.
+At the pin, a budget therefore moves by that reference latency, which flat
+timing of the current views gives as follows (late for the maximum delays,
+early for the minimum ones):
+
+=========== ================= =================
+Clock       SS, late / early  FF, late / early
+=========== ================= =================
+coreclk     398.1 / 343.2     257.0 / 224.4
+rxclk0-3    96.1 / 79.1       60.9 / 51.5
+regclk      56.4 / 46.8       35.2 / 29.8
+=========== ================= =================
+
+As an example, ``rx0_data`` must arrive at most
+325 ps after the rxclk0 edge at the block's link registers, which is about
+421 ps after the edge at the ``rxclk0`` pin at SS. The written SDC of each
+mode (``cfr_top_func.sdc``, ``cfr_top_shift.sdc``) names these reference pins
+inside the block, so it applies to the netlist only. A chip that times the
+block from its Liberty model must add the reference latency to the budgets
+itself.
+
+Every figure is in ps outside the block, against the period above.
+
+=================================== ============== ============ ============== ============
+Ports                               func max       func min     shift max      shift min
+=================================== ============== ============ ============== ============
+``rx{k}_data``, ``rx{k}_valid``,    325 (input)    40           6000           0
+``rx{k}_somb``, on rxclk k
+``tx{k}_*``, on coreclk             410 (output)   0            6000           0
+``sysref``, on coreclk              365 (input)    0            6000           0
+``reg_*`` in and out, on regclk     6000           0            6000           0
+``scan_in``, ``scan_out``           false path     false path   6000           0
+``scan_en``, ``scan_mode``          held at 0      held at 0    held at 1      held at 1
+=================================== ============== ============ ============== ============
+
+So the register port keeps 4 ns of its 10 ns cycle for the block in each
+direction. Setup uncertainty is 25 ps and hold uncertainty 8 ps on every clock,
+and the block is timed with 5% derates on every cell and wire. Outputs are
+timed into 5 fF and inputs from a BUFx2.
+
+The raw resets have no input delay. Each is bounded to 600 ps from its pin to
+the first flop of its synchronizer, so the chip may drive them from any clock
+or from none. Inside, the register bridge's crossings between regclk and
+coreclk are bounded to 600 ps, which the chip does not see.
+
+Resets
+------
+
+There is one active-low reset per clock domain: ``core_rst_n``, ``reg_rst_n``
+and ``rx0_rst_n`` to ``rx3_rst_n``. Each may be asserted and released at any
+time and in any order, because each passes a two-flop synchronizer on its own
+clock. Its clock must run while it is low, for at least the minimum length
+that the interface document gives (section Resets). The same section says what
+each reset does alone, and the design plan (section Levels, clocks and modes)
+gives the cycle in which each unit of the top leaves the core reset.
+
+A power-up sequence that works:
+
+1. Assert every reset with the clocks running, and hold each for at least its
+   minimum length.
+2. Release them in any order. ``reg_ack`` stays low, and no link word is
+   captured, while the logic behind the port is in reset.
+3. Configure the registers, then write ALIGN_DELAYS and arm the alignment as in
+   the interface document (section Alignment), with SYSREF running.
+
+A link reset alone stops only its own channel, which restarts at the next
+alignment.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake on
+``regclk``, with a 12-bit word address, 32-bit write data and 32-bit read
+data. The requester holds ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable
+from raising ``reg_req`` until it sees ``reg_ack``, and ``reg_rdata`` is valid
+with ``reg_ack``. Every register lives in the core domain, so an access takes
+a few regclk cycles plus the core cycles of the access, and a pulse memory
+access can wait for its generator. The handshake, the access lengths and the
+register map are in the interface document (sections Register port, Register
+map and Pulse memory).
+
+Scan
+----
+
+There are ten chains, none of which mixes clocks. Every flop is an SDFH, whose
+QN output inverts the data at each stage, so a chain of odd length inverts
+what it shifts. The lengths come from the scan shift simulation of the final
+netlists.
+
+======================== ================================ ========== ======
+Port                     Chain                            Clock      Flops
+======================== ================================ ========== ======
+``scan_in/out[0..3]``    partition k's link chain         rxclk k    1,117
+``scan_in/out[4..6]``    chains 1 to 3 of the four        coreclk    6,424
+                         partitions in series
+``scan_in/out[7]``       chain 4 of the four partitions   coreclk    6,420
+``scan_in/out[8]``       the top's own                    coreclk    1,629
+``scan_in/out[9]``       the top's own                    regclk     72
+======================== ================================ ========== ======
+
+Test mode is selected with ``scan_mode`` at 1, which also takes the reset
+synchronizers out of the path, and ``scan_en`` is 1 while shifting. Both are 0
+in functional use. Shift runs at 100 MHz on every clock, and the longest chain
+needs 6,424 shift cycles, about 64 us. Chains 0 to 3 and 9 shift on their own
+clocks, so the tester drives all six clocks during shift.
+
+Power
+-----
+
+There is one supply pair, VDD and VSS, and the block's supply pins are its M7
+straps. They are 0.544 um wide and run the full height of the core, VSS and
+VDD alternating with a pitch of 10.8 um for each net (first VSS strap at
+x = 2.16 um, first VDD strap at 3.184 um in the current views). Each SRAM
+column has extra full-height straps over the macro, three VDD straps and one
+VSS strap in all.
+
+The chip grid must feed every M7 strap from M8 straps that cross the block
+horizontally. The block's IR analysis assumes M8 VDD straps every 21.6 um from
+y = 5.4 um and M8 VSS straps every 21.6 um from y = 16.2 um, with a via stack at
+every crossing (``signoff/cfr_top_feeds.toml`` lists the points). A coarser
+chip grid moves the drop above the block's share.
+
+The 3% static drop limit is shared between the levels: 2.0% for the top and
+1.0% for the partition, measured from the block's M7 pins. The chip's own grid
+down to those pins must stay within what is left of the chip's budget. The
+measured drops are 0.46% in the partition (signoff-channel-5) and 1.14% on VDD
+and 1.40% on VSS in the top (top-route-6).
+
+With the activity of the top's workload (the bench's sustained run,
+``+test=workload``), sign-off reports 131.3 mW at the top, 4.6 mW of it clock
+power (top-route-6), and 21.07 mW for each partition (signoff-channel-5). The
+SRAMs are counted at 1.5 mW each for IR.
+
+Hand-off files
+--------------
+
+``make views`` builds both levels to GDS and writes the views into
+``build/views``, and then runs the views check (``make views-check``).
+``make views-only`` writes the views from the present databases without
+building them. ``make signoff`` builds everything from a clean checkout and
+runs sign-off at both levels.
+
+========================================= ==========================================
+File (in ``build/views/LEVEL``)           Contents
+========================================= ==========================================
+``LEVEL.gds``                             layout, partitions merged into the block
+``LEVEL.lef``                             abstract with pins and blockages
+``LEVEL_slow.lib``, ``_typical``,         timing model at SS, TT and FF, func mode
+``_fast``
+``LEVEL.v``                               routed netlist
+``LEVEL.spef``                            extracted parasitics
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   each mode's constraints, written flat
+========================================= ==========================================
+
+The views check (``scripts/check_views.py``) holds the views to the databases
+they came from. It compares the block's Liberty model with flat timing of the
+handed-off netlists and SPEF at every port, in func at SS and FF, within 10 ps.
+It checks that the LEF's pins are the database's pins and that those keep the
+pin plan, and that every cell in each GDS has geometry and the block's copy of
+the partition equals the partition's own layout.
+
+Estimates and open items
+------------------------
+
+- The SRAM has a typical view only. Every timing figure that passes through an
+  SRAM, in both corners, rests on that view derated by 10% each way, so those
+  figures are estimates.
+- The SRAM has no layout. The platform provides its abstract only, so the
+  block's GDS holds an empty ``fakeram7_64x21`` cell at each of the eight
+  places, and the views check fails on it. The chip team must merge the SRAM's
+  own layout before any chip-level DRC or LVS.
+- The block's Liberty model does not agree with flat timing. On the
+  ``tx{k}`` outputs the model gives 226 to 245 ps more setup slack than flat
+  timing at SS and 97 to 164 ps less hold slack, so at FF it shows hold misses
+  of up to 32.3 ps that flat timing does not have (flat +61.0 ps). ``sysref``,
+  the register port and the link inputs differ by 11 to 116 ps. The
+  partitions' views, from which the block's model is written, give their
+  flops about 120 ps of clock latency where flat timing gives about 200 ps.
+  Until the views check passes, the chip must time the block from the netlist
+  and SPEF, not from its Liberty model.
+- The timing models are written in func only, so shift is timed from the
+  netlist and the shift SDC.
+- The typical Liberty is compared with the slow one for its arcs only. Flat
+  timing runs at SS and FF.
+- The abstract obstructs M8, M9 and Pad as well as the block's own layers
+  (see Outline and keep-out).
+- The flow's own LVS target was not run. LVS and DRC come from sign-off, which
+  compares the GDS with the database.

@@ -1,0 +1,568 @@
+#!/usr/bin/env python3
+"""Holds the hand-off views to flat timing, the pin plan and the layouts they came from."""
+
+import argparse
+import collections
+import hashlib
+import os
+import re
+import subprocess
+import sys
+import time
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+PLATFORM_DIR = os.path.join(FLOW_HOME, "platforms", "asap7")
+# The pulse SRAM comes from the platform as an abstract and a typical timing
+# model only; its cell in the GDS is empty, and the chip's memory compiler
+# supplies the layout.
+ABSTRACT_ONLY = {"fakeram7_64x21": "the platform ships no layout for this SRAM (abstract and timing model only)"}
+
+LEVELS = ("cfr_channel", "cfr_top")
+CORNERS = ("slow", "typical", "fast")
+DATABASES = {
+    "cfr_channel": "build/chflow/results/asap7/cfr_channel/base/6_final.odb",
+    "cfr_top": "build/topflow/results/asap7/cfr_top/base/6_final.odb",
+}
+FLOORPLAN_CHECKS = {
+    "cfr_channel": ["scripts/check_floorplan.py", "--level", "channel", "--config", "flow/cfr_channel/config.mk"],
+    "cfr_top": ["scripts/check_top_floorplan.py", "--config", "flow/cfr_top/config.mk"],
+}
+CLOCK_PORTS = re.compile(r"(coreclk|regclk|rxclk\d)$")
+
+
+class Checks:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, message):
+        print(("  ok   " if condition else "  FAIL ") + message)
+        if not condition:
+            self.failures.append(message)
+
+    def fail(self, message):
+        self.expect(False, message)
+
+
+def view(args, level, suffix):
+    return os.path.join(args.views, level, level + suffix)
+
+
+def readable(checks, *paths):
+    missing = [path for path in paths if not os.path.isfile(path) or os.path.getsize(path) == 0]
+    for path in missing:
+        checks.fail(f"{path} missing or empty")
+    return not missing
+
+
+# Netlist ports and macros
+
+def netlist_ports(path):
+    """Bit names and directions of the netlist's own module, in its order."""
+    text = open(path).read()
+    start = text.find(f"module {os.path.basename(path)[:-2]} ")
+    if start < 0:
+        raise ValueError(f"{path}: no module {os.path.basename(path)[:-2]}")
+    body = text[start:text.index("endmodule", start)]
+    declarations = re.findall(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s*)?(\w+)\s*;", body, re.M)
+    ports = collections.OrderedDict()
+    buses = []
+    for direction, high, low, name in declarations:
+        buses.append((direction, high, low, name))
+        if high:
+            step = 1 if int(low) <= int(high) else -1
+            for bit in range(int(low), int(high) + step, step):
+                ports[f"{name}[{bit}]"] = direction
+        else:
+            ports[name] = direction
+    masters = collections.Counter(
+        master for master in re.findall(r"^\s*(\w+)\s+\\?\S+\s*\(", body, re.M)
+        if "_ASAP7_75t_" not in master and master not in ("module", "input", "output", "inout", "wire", "assign"))
+    return ports, buses, masters
+
+
+def port_group(name):
+    if CLOCK_PORTS.match(name):
+        return "clocks"
+    if name.endswith("_rst_n"):
+        return "resets"
+    for pattern, group in ((r"rx(\d)_", "rx{}"), (r"tx(\d)_", "tx{}")):
+        match = re.match(pattern, name)
+        if match:
+            return group.format(match.group(1))
+    for prefix in ("reg_", "sysref", "scan_"):
+        if name.startswith(prefix):
+            return prefix.rstrip("_")
+    return None
+
+
+# Liberty arcs
+
+def liberty_arcs(path):
+    """{pin: {(related pin, timing type)}} of the one cell in a Liberty file."""
+    arcs = {}
+    pin = None
+    related = None
+    for line in open(path):
+        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match:
+            pin = match.group(1)
+            arcs.setdefault(pin, set())
+            continue
+        match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?\s*;', line)
+        if match:
+            related = match.group(1)
+            continue
+        match = re.match(r"\s*timing_type\s*:\s*(\w+)\s*;", line)
+        if match and pin is not None:
+            arcs[pin].add((related or "", match.group(1)))
+            related = None
+    return arcs
+
+
+def check_liberty(args, checks):
+    print("liberty arcs")
+    for level in LEVELS:
+        paths = [view(args, level, f"_{corner}.lib") for corner in CORNERS]
+        netlist = view(args, level, ".v")
+        if not readable(checks, netlist, *paths):
+            continue
+        ports = netlist_ports(netlist)[0]
+        per_corner = {corner: liberty_arcs(path) for corner, path in zip(CORNERS, paths)}
+        for corner, arcs in per_corner.items():
+            missing = [name for name in ports if name not in arcs]
+            checks.expect(not missing, f"{level} {corner}: {len(arcs)} pins, every netlist port among them"
+                          + (": missing " + ", ".join(missing[:6]) if missing else ""))
+        reference = per_corner["slow"]
+        for corner in ("typical", "fast"):
+            differ = sorted(name for name in set(reference) | set(per_corner[corner])
+                            if reference.get(name) != per_corner[corner].get(name))
+            count = sum(len(arcs) for arcs in per_corner[corner].values())
+            checks.expect(not differ, f"{level} {corner}: {count} arcs, the same as slow's"
+                          + (": differ at " + ", ".join(differ[:6]) if differ else ""))
+        if level == "cfr_top":
+            unclocked = [name for name, direction in ports.items()
+                         if port_group(name) == "resets" and not any(kind == "setup_rising" for _, kind in reference.get(name, ()))]
+            checks.expect(not unclocked, "every reset has a setup arc to its clock"
+                          + (": " + ", ".join(unclocked) if unclocked else ""))
+
+
+# Timing: model on an empty wrapper against flat timing
+
+def write_wrapper(netlist, path):
+    buses = netlist_ports(netlist)[1]
+    names = [name for _, _, _, name in buses]
+    lines = [f"module cfr_top_wrapper ({', '.join(names)});"]
+    for direction, high, low, name in buses:
+        lines.append(f"  {direction} {f'[{high}:{low}] ' if high else ''}{name};")
+    lines.append(f"  cfr_top u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append("endmodule")
+    with open(path, "w") as stream:
+        stream.write("\n".join(lines) + "\n")
+
+
+def write_model_sdc(source, path):
+    """The block's SDC without the exceptions on its internal pins, which the model can't hold."""
+    kept = []
+    dropped = 0
+    for number, line in enumerate(open(source), 1):
+        if "get_pins" in line:
+            if not re.match(r"\s*set_(max_delay|false_path|multicycle_path)\b", line) or line.rstrip().endswith("\\"):
+                raise ValueError(f"{source} line {number}: internal pins outside a one-line exception")
+            dropped += 1
+            continue
+        kept.append(line)
+    with open(path, "w") as stream:
+        stream.writelines(kept)
+    return dropped
+
+
+def fingerprint(paths):
+    digest = hashlib.md5()
+    for path in paths:
+        status = os.stat(path)
+        digest.update(f"{os.path.realpath(path)} {status.st_size} {status.st_mtime_ns}\n".encode())
+    return digest.hexdigest()
+
+
+def run_session(args, side, corner, environment, report, key):
+    """One STA session; its report is reused while every input is unchanged."""
+    if os.path.isfile(report):
+        with open(report) as stream:
+            if stream.readline().strip() == f"key {key}":
+                print(f"  note {side} {corner}: reusing {report}")
+                return True
+    log = report[:-4] + ".log"
+    started = time.time()
+    with open(report, "w") as stream:
+        stream.write(f"key {key}\n")
+    command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+               os.path.join(ROOT, "flow", "views_check.tcl")]
+    env = dict(os.environ, VIEWS_SIDE=side, VIEWS_CORNER=corner, VIEWS_REPORT=report + ".part",
+               PLATFORM_DIR=PLATFORM_DIR, SDC_MODE="func", **environment)
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, cwd=args.work)
+    if result.returncode != 0 or not os.path.isfile(report + ".part"):
+        tail = open(log).read().splitlines()[-5:]
+        print("\n".join("       " + line for line in tail))
+        os.remove(report)
+        return False
+    with open(report, "a") as stream:
+        stream.write(open(report + ".part").read())
+    os.remove(report + ".part")
+    print(f"  note {side} {corner}: {time.time() - started:.0f} s, {log}")
+    return True
+
+
+def read_report(path, checks, label):
+    """{port: (direction, setup slack, setup frame, hold slack, hold frame)} in ps, None for no path."""
+    figures = {}
+    count = None
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if number == 1 and fields[0] == "key":
+            continue
+        if len(fields) == 9 and fields[0] == "port" and fields[3] == "setup" and fields[6] == "hold":
+            try:
+                values = [None if value == "-" else float(value) for value in fields[4:6] + fields[7:9]]
+            except ValueError:
+                checks.fail(f"{label}: unparsed line {number}: {line.strip()}")
+                continue
+            figures[fields[1]] = (fields[2],) + tuple(values)
+        elif len(fields) == 2 and fields[0] == "ports":
+            count = int(fields[1])
+        else:
+            checks.fail(f"{label}: unparsed line {number}: {line.strip()}")
+    if count is None or count != len(figures):
+        checks.fail(f"{label}: report incomplete ({len(figures)} ports, count {count})")
+    return figures
+
+
+def in_flat_frame(direction, slack, model_frame, flat_frame, setup):
+    """The model's slack with the flat session's input arrival or output requirement."""
+    shift = flat_frame - model_frame
+    if direction == "input":
+        return slack - shift if setup else slack + shift
+    return slack + shift if setup else slack - shift
+
+
+def check_timing(args, checks):
+    print(f"timing model against flat timing, func, tolerance {args.tolerance:g} ps")
+    top_netlist = view(args, "cfr_top", ".v")
+    inputs = [top_netlist, view(args, "cfr_top", ".spef"), view(args, "cfr_channel", ".v"),
+              view(args, "cfr_channel", ".spef")] + [view(args, "cfr_top", f"_{corner}.lib") for corner in args.corners]
+    sdc = os.path.join(ROOT, "flow", "constraints", "cfr_top.sdc")
+    channel_sdc = os.path.join(ROOT, "flow", "constraints", "cfr_channel.sdc")
+    scripts = [os.path.join(ROOT, "flow", name) for name in ("views_check.tcl", "flat_design.tcl")]
+    if not readable(checks, sdc, channel_sdc, *inputs, *scripts):
+        return
+    ports = netlist_ports(top_netlist)[0]
+    ungrouped = [name for name in ports if port_group(name) is None]
+    checks.expect(not ungrouped, f"{len(ports)} ports of cfr_top, every one in a port group"
+                  + (": " + ", ".join(ungrouped[:6]) if ungrouped else ""))
+
+    wrapper = os.path.join(args.work, "cfr_top_wrapper.v")
+    model_sdc = os.path.join(args.work, "cfr_top_model.sdc")
+    write_wrapper(top_netlist, wrapper)
+    dropped = write_model_sdc(sdc, model_sdc)
+    print(f"  note model SDC: {dropped} exceptions on internal pins left out")
+
+    flat_environment = {
+        "FLAT_LEVEL": "top", "FLAT_OUT": args.work,
+        "TOP_NETLIST": top_netlist, "TOP_SPEF": view(args, "cfr_top", ".spef"), "TOP_SDC": sdc,
+        "CHANNEL_NETLIST": view(args, "cfr_channel", ".v"), "CHANNEL_SPEF": view(args, "cfr_channel", ".spef"),
+        "CHANNEL_SDC": channel_sdc,
+    }
+    for corner in args.corners:
+        liberty = view(args, "cfr_top", f"_{corner}.lib")
+        sessions = {
+            "model": ({"VIEWS_LIBERTY": liberty, "VIEWS_WRAPPER": wrapper, "VIEWS_SDC": model_sdc},
+                      fingerprint([liberty, model_sdc, wrapper] + scripts[:1])),
+            "flat": (dict(flat_environment, FLAT_CORNER=corner),
+                     fingerprint(inputs[:4] + [sdc, channel_sdc] + scripts)),
+        }
+        figures = {}
+        for side, (environment, key) in sessions.items():
+            report = os.path.join(args.work, f"{side}_{corner}.txt")
+            if not run_session(args, side, corner, environment, report, key):
+                checks.fail(f"{side} {corner}: session failed")
+                continue
+            figures[side] = read_report(report, checks, f"{side} {corner}")
+        if len(figures) != 2:
+            continue
+        compare(args, checks, corner, ports, figures["model"], figures["flat"])
+
+
+def compare(args, checks, corner, ports, model, flat):
+    groups = collections.OrderedDict()
+    missing = [name for name in ports if name not in model or name not in flat]
+    checks.expect(not missing, f"{corner}: every port reported by both sessions"
+                  + (": " + ", ".join(missing[:6]) if missing else ""))
+    for name in ports:
+        if name in model and name in flat:
+            groups.setdefault(port_group(name), []).append(name)
+
+    print(f"  {corner:<7} {'group':<8} {'ports':>5} {'check':<5} {'flat':>9} {'model':>9} {'worst diff':>10}  port")
+    for group, names in groups.items():
+        if group == "clocks":
+            continue
+        for check, offset in (("setup", 1), ("hold", 3)):
+            worst_flat = worst_model = None
+            worst_difference = (0.0, "")
+            one_sided = []
+            timed = 0
+            for name in names:
+                direction = flat[name][0]
+                flat_slack, flat_frame = flat[name][offset:offset + 2]
+                model_slack, model_frame = model[name][offset:offset + 2]
+                if flat_slack is None and model_slack is None:
+                    continue
+                if flat_slack is None or model_slack is None:
+                    one_sided.append(f"{name} ({'flat' if model_slack is None else 'model'} only)")
+                    continue
+                timed += 1
+                adjusted = in_flat_frame(direction, model_slack, model_frame, flat_frame, check == "setup")
+                worst_flat = flat_slack if worst_flat is None else min(worst_flat, flat_slack)
+                worst_model = adjusted if worst_model is None else min(worst_model, adjusted)
+                if abs(adjusted - flat_slack) > abs(worst_difference[0]):
+                    worst_difference = (adjusted - flat_slack, name)
+            if group == "resets":
+                # A raw reset is bounded by a max-delay to its first synchronizer
+                # flop only, which the model's setup arc can't express. Its arc
+                # is checked with the Liberty, its bound by flat timing.
+                flat_only = [entry for entry in one_sided if entry.endswith("(flat only)")]
+                checks.expect(len(flat_only) == len(one_sided),
+                              f"{corner} resets {check}: timed flat only (bound to the first synchronizer flop)"
+                              + (": " + ", ".join(entry for entry in one_sided if entry not in flat_only) if len(flat_only) != len(one_sided) else ""))
+                continue
+            if timed == 0 and not one_sided:
+                # Scan data is false-pathed in func and the scan controls are constants
+                checks.expect(group == "scan", f"{corner} {group} {check}: no constrained path in either session")
+                continue
+            flat_text = f"{worst_flat:9.1f}" if worst_flat is not None else f"{'-':>9}"
+            model_text = f"{worst_model:9.1f}" if worst_model is not None else f"{'-':>9}"
+            print(f"  {corner:<7} {group:<8} {timed:>5} {check:<5} {flat_text} {model_text} {worst_difference[0]:10.1f}  {worst_difference[1]}")
+            checks.expect(not one_sided, f"{corner} {group} {check}: every timed port has a path in both"
+                          + (": " + ", ".join(one_sided[:4]) if one_sided else ""))
+            checks.expect(abs(worst_difference[0]) <= args.tolerance,
+                          f"{corner} {group} {check}: model within {args.tolerance:g} ps of flat at every port")
+
+
+# Pins: the abstract's pins are the database's, and the database's pins keep the plan
+
+def lef_pins(path):
+    """Die size and {pin: [(layer, x0, y0, x1, y1)]} of a LEF abstract, in um."""
+    size = None
+    pins = {}
+    pin = None
+    layer = None
+    use = None
+    for line in open(path):
+        fields = line.replace(";", " ").split()
+        if not fields:
+            continue
+        if fields[0] == "SIZE":
+            size = (float(fields[1]), float(fields[3]))
+        elif fields[0] == "PIN":
+            pin, use = fields[1], None
+            pins[pin] = []
+        elif fields[0] == "USE" and pin:
+            use = fields[1]
+        elif fields[0] == "LAYER" and pin:
+            layer = fields[1]
+        elif fields[0] == "RECT" and pin:
+            pins[pin].append((layer,) + tuple(float(value) for value in fields[1:5]))
+        elif fields[0] == "END" and len(fields) > 1 and fields[1] == pin:
+            if use in ("POWER", "GROUND"):
+                del pins[pin]
+            pin = None
+    return size, pins
+
+
+def dump_database_pins(database, out):
+    """Run inside OpenROAD: the die and every signal pin's boxes, in um."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    units = block.getDbUnitsPerMicron()
+    die = block.getDieArea()
+    with open(out, "w") as stream:
+        stream.write(f"die {die.xMin() / units} {die.yMin() / units} {die.xMax() / units} {die.yMax() / units}\n")
+        for bterm in block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    stream.write(f"pin {bterm.getName()} {box.getTechLayer().getName()} {box.xMin() / units} "
+                                 f"{box.yMin() / units} {box.xMax() / units} {box.yMax() / units}\n")
+
+
+def database_pins(args, database, checks, level):
+    out = os.path.join(args.work, f"{level}_pins.txt")
+    log = os.path.join(args.work, f"{level}_pins.log")
+    with open(log, "w") as stream:
+        result = subprocess.run(["openroad", "-no_splash", "-exit", "-python", os.path.abspath(__file__),
+                                 "--dump-pins", database, out], stdout=stream, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.isfile(out):
+        checks.fail(f"{level}: pins of {database} not read (log {log})")
+        return None, {}
+    die = None
+    pins = collections.defaultdict(list)
+    for line in open(out):
+        fields = line.split()
+        if fields[0] == "die":
+            die = tuple(float(value) for value in fields[1:])
+        else:
+            pins[fields[1]].append((fields[2],) + tuple(float(value) for value in fields[3:]))
+    return die, pins
+
+
+def floorplan_pin_lines(args, level, database, checks):
+    """The ok and FAIL lines under 'pins' of the level's own floorplan check."""
+    command = [args.python_odb, FLOORPLAN_CHECKS[level][0], "--odb", database] + FLOORPLAN_CHECKS[level][1:]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    lines = []
+    section = None
+    for line in result.stdout.splitlines():
+        if re.match(r"^\w", line):
+            section = line.strip()
+        elif section == "pins" and re.match(r"^\s+(ok|FAIL)\s", line):
+            lines.append(line.strip())
+    if not lines:
+        checks.fail(f"{level}: no pin lines from {FLOORPLAN_CHECKS[level][0]}")
+        print("\n".join("       " + line for line in (result.stdout + result.stderr).splitlines()[-5:]))
+    return lines
+
+
+def same_box(a, b):
+    return a[0] == b[0] and all(abs(x - y) < 0.0005 for x, y in zip(a[1:], b[1:]))
+
+
+def check_pins(args, checks):
+    print("abstract pins")
+    for level in LEVELS:
+        lef = view(args, level, ".lef")
+        database = os.path.join(ROOT, DATABASES[level])
+        if not readable(checks, lef, database, view(args, level, ".v")):
+            continue
+        size, pins = lef_pins(lef)
+        die, placed = database_pins(args, database, checks, level)
+        if die is None:
+            continue
+        checks.expect(size is not None and abs(size[0] - (die[2] - die[0])) < 0.0005 and abs(size[1] - (die[3] - die[1])) < 0.0005,
+                      f"{level}: LEF size {size} against the die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um")
+        ports = netlist_ports(view(args, level, ".v"))[0]
+        absent = [name for name in ports if not pins.get(name)]
+        checks.expect(not absent, f"{level}: {len(pins)} signal pins in the LEF, one for every port"
+                      + (": missing " + ", ".join(absent[:6]) if absent else ""))
+        moved = []
+        for name, boxes in pins.items():
+            wanted = [(layer, x0 - die[0], y0 - die[1], x1 - die[0], y1 - die[1]) for layer, x0, y0, x1, y1 in placed.get(name, [])]
+            if len(boxes) != len(wanted) or not all(any(same_box(box, other) for other in wanted) for box in boxes):
+                moved.append(f"{name} {boxes[0][1:] if boxes else ()} against {wanted[0][1:] if wanted else 'no pin'}")
+        checks.expect(not moved, f"{level}: every LEF pin where the database has it"
+                      + (": " + "; ".join(moved[:3]) if moved else ""))
+        for line in floorplan_pin_lines(args, level, database, checks):
+            checks.expect(line.startswith("ok"), f"{level} database: {line[4:].strip() if line.startswith('ok') else line[5:].strip()}")
+
+
+# Layouts
+
+def check_layout(args, checks):
+    print("layouts")
+    try:
+        import klayout.db as kdb
+    except ImportError:
+        checks.fail(f"klayout.db not importable by {sys.executable}")
+        return
+    layouts = {}
+    for level in LEVELS:
+        gds = view(args, level, ".gds")
+        netlist = view(args, level, ".v")
+        lef = view(args, level, ".lef")
+        if not readable(checks, gds, netlist, lef):
+            continue
+        layout = kdb.Layout()
+        layout.read(gds)
+        layouts[level] = layout
+        tops = [cell.name for cell in layout.top_cells()]
+        checks.expect(tops == [level], f"{level}: top cell {', '.join(tops)}")
+        if tops != [level]:
+            continue
+        top = layout.cell(level)
+        size = lef_pins(lef)[0]
+        box = top.dbbox()
+        checks.expect(size is not None and abs(box.width() - size[0]) < 0.0005 and abs(box.height() - size[1]) < 0.0005,
+                      f"{level}: layout {box.width():.3f} x {box.height():.3f} um, LEF {size}")
+        empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in ABSTRACT_ONLY)
+        checks.expect(not empty, f"{level}: {layout.cells()} cells, every one with geometry"
+                      + (": empty " + ", ".join(empty[:6]) if empty else ""))
+        placed = collections.Counter(instance.cell.name for instance in top.each_inst())
+        for master, count in netlist_ports(netlist)[2].items():
+            cell = layout.cell(master)
+            if master in ABSTRACT_ONLY:
+                checks.expect(placed[master] == count and cell is not None,
+                              f"{level}: {master} placed {placed[master]} times (netlist {count}), "
+                              f"no geometry: {ABSTRACT_ONLY[master]}")
+                continue
+            checks.expect(placed[master] == count and cell is not None and not cell.is_empty(),
+                          f"{level}: {master} placed {placed[master]} times (netlist {count}), "
+                          + ("with geometry" if cell is not None and not cell.is_empty() else "no geometry"))
+
+    if len(layouts) == 2:
+        inside = layouts["cfr_top"].cell("cfr_channel")
+        own = layouts["cfr_channel"].cell("cfr_channel")
+        if inside is not None and own is not None:
+            def signature(layout, cell):
+                shapes = sorted((str(layout.get_info(index)), cell.shapes(index).size()) for index in layout.layer_indexes()
+                                if cell.shapes(index).size())
+                children = sorted(layout.cell(child).name for child in cell.each_child_cell())
+                return str(cell.dbbox()), shapes, children
+            checks.expect(signature(layouts["cfr_top"], inside) == signature(layouts["cfr_channel"], own),
+                          "cfr_top: its cfr_channel cell equals the partition's own layout")
+
+
+def main():
+    if len(sys.argv) == 4 and sys.argv[1] == "--dump-pins":
+        dump_database_pins(sys.argv[2], sys.argv[3])
+        return
+    sys.stdout.reconfigure(line_buffering=True)
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", default=os.path.join(ROOT, "build", "views"))
+    parser.add_argument("--work", default=os.path.join(ROOT, "build", "views_check"))
+    parser.add_argument("--only", default="liberty,timing,pins,layout")
+    parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--threads", type=int, default=4)
+    # The model's arcs are scalars taken without the SDC's driving cells, which
+    # moves a port by a few ps against flat timing. A model that is wrong by more
+    # than 10 ps, 40% of the setup uncertainty, is not a usable view.
+    parser.add_argument("--tolerance", type=float, default=10.0, help="ps")
+    parser.add_argument("--python-odb", default="python3",
+                        help="interpreter for the floorplan checks, which start OpenROAD themselves")
+    args = parser.parse_args()
+    args.views = os.path.abspath(args.views)
+    args.work = os.path.abspath(args.work)
+    args.corners = args.corners.split()
+    os.makedirs(args.work, exist_ok=True)
+
+    sections = {"liberty": check_liberty, "timing": check_timing, "pins": check_pins, "layout": check_layout}
+    chosen = args.only.split(",")
+    unknown = [name for name in chosen if name not in sections]
+    if unknown or not chosen:
+        parser.error(f"unknown section {', '.join(unknown)}")
+    checks = Checks()
+    started = time.time()
+    print(f"check_views: {args.views}")
+    for name in chosen:
+        sections[name](args, checks)
+    print(f"check_views: {time.time() - started:.0f} s")
+    if checks.failures:
+        print(f"check_views: FAIL, {len(checks.failures)} of the checks missed")
+        sys.exit(1)
+    print("check_views: PASS")
+
+
+if __name__ == "__main__":
+    main()
