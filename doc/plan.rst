@@ -404,9 +404,11 @@ SRAMs. The size comes from the arithmetic fixed above: both lanes' squares
 and table look-ups in every stage, the three-chord bound of every sample, and
 multiplies split over two registers.
 
-The partition's core is sized for 58% final utilization. The RTL is frozen
-at commit 19c4bf0, and the frozen design synthesizes to 73,959 cells per
-partition and 7,387 in the top. Routed in its first outline (88.182 x
+The partition's core is sized for 58% final utilization. The RTL was frozen
+at commit 19c4bf0, when it synthesized to 73,959 cells per partition and
+7,387 in the top. It changed once after that, in the top only, to register
+the core reset and the command bus near their loads (ed611b1); the
+partition's RTL is unchanged. Routed in its first outline (88.182 x
 201.42 um, channel-route-2), the partition held 78,876 cells whose area with
 the taps is 9,923 um2, 56.9% of that core. The outline is sized from that
 figure:
@@ -462,20 +464,30 @@ from 258 to 504 ps (top-eco-1). So the top's tree is built in three steps:
 2. After the tree, a leaf wider than 60 um gets a second buffer for its far
    half, again until every part is 60 um wide at most, since the registers
    at the end of a 102 um leaf saw 80 ps of clock slew at TT against 60 ps
-   (top-trial-2). Each SRAM gets a clock buffer of its own beside the leaf
-   buffer of its nearest register.
+   (top-trial-2). Every leaf buffer then moves to the centre of its
+   registers, because a split leaf kept its old buffer in the middle of the
+   whole leaf and three registers 74 um away saw 61.4 ps at TT (top-route-4).
+   Each SRAM gets a clock buffer of its own beside the leaf buffer of its
+   nearest register.
 3. Every group of sinks is then balanced to the latest one: each leaf buffer's
    registers and SRAMs, and each partition, whose flops arrive about 200 ps
    after its clock pin at SS. A group that arrives early gets a chain of
    BUFx2 delay buffers ahead of its leaf buffer or partition pin, until every
-   group lies within 10 ps of the latest.
+   group lies within 10 ps of the latest. The last buffer ahead of a
+   partition pin is a BUFx12f, because the pin carries the partition's whole
+   root net and must see no more than the partition's clock-pin budget
+   (65 ps on coreclk at SS).
 
-A split leaf keeps its old buffer in the middle of the whole leaf, so after
-the routed top's ECO every leaf buffer that stands more than 60 um from one of
-its registers moves to their centre, and only its nets are routed again. Three
-registers 74 um from their leaf buffer saw 61.4 ps of clock slew at TT
-(top-route-4). The move is made after the ECO, not after the tree, because a
-change ahead of the ECO reshuffles every route (top-route-5).
+After the routed top's ECO, a leaf buffer that the repair left more than
+60 um from one of its registers moves to their centre again, and only its
+nets are routed again.
+
+The partition's views carry its internal clock latency and its clock pin's
+load. They are written from the routed partition with its extraction read
+back and with the clock pins' transition budget from the partition's
+constraints (65 ps coreclk, 25 ps rxclk), so that they agree with flat
+timing (views-flat-1). The top's own clock report checks the budget at every
+partition clock pin.
 
 In the routed top (top-route-6), flat timing puts every coreclk register of
 the block between 342.8 and 402.4 ps at SS, 59.6 ps of skew against
