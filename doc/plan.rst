@@ -366,17 +366,28 @@ channel farthest out missed a core cycle by 124.6 ps (top-route-3).
 
 The command bus is copied once per channel column in the same way. In the
 decode cycle the write bit, word address and write data (bits 20:0, the
-widest field) are loaded into registers at the foot of each column that the
-command addresses, and the channel's registers and SRAMs take them from
-there. A pulse memory access also passes an access register in its column
-before the one beside its SRAM. So the bus runs along the strip into the
-column registers and climbs a channel only from them. From the bridge's
-registers straight to the SRAMs, the write data missed a core cycle by
-40.2 ps (top-route-5). The column's access register adds one core cycle to
-a pulse memory access. The channel registers use the copied data in the
-cycle after the decode, as they used the bridge's before, so a register
-access keeps its length. The interface document gives both counts (section
-Register port).
+widest field) are loaded into registers at the foot of every column, and the
+channel's registers and SRAMs take them from there. A pulse memory access also
+passes an access register in its column before the one beside its SRAM. So the
+bus runs along the strip into the column registers and climbs a channel only
+from them. From the bridge's registers straight to the SRAMs, the write data
+missed a core cycle by 40.2 ps (top-route-5). The column's access register adds
+one core cycle to a pulse memory access. The channel registers use the copied
+data in the cycle after the decode, as they used the bridge's before, so a
+register access keeps its length. The interface document gives both counts
+(section Register port).
+
+Every column's copy loads on every command, whatever its address. When a copy
+loaded only for a command to its own channel registers or pulse memories, the
+address decode sat in its load enable, and the copies of column 3 missed a
+core cycle by 34.8 ps on 29 endpoints (top-route-7). Loading them all is safe
+because the bridge takes no new command until the current one is answered. The
+channel registers take the copied data only in the cycle after the decode, when
+their own decode registers select them, and a pulse memory access reads the
+copy only while its command is served. For example, a write to ch1's
+STAGE1_CONFIG also lands in the copies of columns 0, 2 and 3, but no register
+or SRAM there takes it. The four copies are then equal, so they carry the keep
+attribute to stop synthesis from merging them.
 
 The same holds for every other net of the top: a wire from one channel to the
 next runs down to the strip and up again, two to three times as long as the

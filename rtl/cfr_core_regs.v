@@ -94,14 +94,18 @@ module cfr_core_regs #(parameter NGEN = 2) (
       decode_memory <= memory_select;
     end
 
-  // Command copies at the foot of each channel column. A column's copy loads only
-  // for a command to its own channel registers or pulse memories, so the four
-  // copies differ and synthesis keeps them apart. Bits 31:21 of the write data
-  // carry no field of a channel register or a pulse word.
+  // Command copies at the foot of each channel column. Every copy loads on every
+  // command. With the address decode in the load enable, the copies of column 3
+  // missed a core cycle by 34.8 ps (top-route-7). The bridge serves one command
+  // at a time, and the copies are read only while it is served, by the selected
+  // channel's registers or by the pulse memory access. The four copies are equal,
+  // so keep stops synthesis from merging them. Bits 31:21 of the write data carry
+  // no field of a channel register or a pulse word.
   generate
     for (k = 0; k < 4; k = k + 1) begin : column
+      (* keep *)
       always @(posedge coreclk)
-        if (command_valid && (channel_select[k] || (|memory_select[k*NGEN +: NGEN]))) begin
+        if (command_valid) begin
           column_write[k] <= command_write;
           column_addr[6*k +: 6] <= command_addr[5:0];
           column_data[21*k +: 21] <= command_wdata[20:0];
