@@ -65,13 +65,16 @@ if {$scan_state ne "free"} {
 }
 
 # Drivers, loads and derates
-# The clock pins get a transition budget rather than a driving cell, so that
-# the flow, sign-off and the timing views all see the edge that the top's tree
-# delivers. Each figure is the SS slew at the partition's root buffers in flat
-# timing of the routed top, less the 49 ps (coreclk) and 2 ps (rxclk) that the
-# pin's own wire adds, rounded up by about 3 ps.
+# Clock pins: a driving cell for the partition's own flow and sign-off, and a
+# transition budget for the timing views. The views are written without the
+# driving cells (the top drives the pins with its own tree), and OpenSTA then
+# applies the budget, which it ignores while a driving cell is set. Each
+# figure is the SS slew at the partition's root buffers in flat timing of the
+# routed top, less what the pin's own wire adds, rounded up by about 3 ps. The
+# top's clock report holds its tree to these figures at every partition pin.
 set coreclk_pin_transition 65
 set rxclk_pin_transition 25
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {coreclk rxclk}]
 set_input_transition $coreclk_pin_transition [get_ports coreclk]
 set_input_transition $rxclk_pin_transition [get_ports rxclk]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
