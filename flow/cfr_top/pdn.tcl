@@ -45,11 +45,11 @@ foreach inst [$block getInsts] {
 # M7 straps over the SRAMs
 # An SRAM draws about 7 mA at sign-off, all of it down M7 from where the chip's M8 crosses, so
 # with the pin straps alone the SRAMs dropped 4.2%. Every SRAM column gets more straps over the
-# macro, in the gaps of the pin pattern, to three VDD and one VSS counting the pin straps. VSS
-# needs fewer because one of its M8 straps crosses each SRAM, while the upper SRAMs lie 3 to 7 um
-# from the nearest VDD ones.
+# macro, in the gaps of the pin pattern, to three of each supply counting the pin straps. With
+# one VSS strap an SRAM dropped 2.67% on VSS once the outline moved the chip's M8 feeds off the
+# SRAM columns (signoff-clean-1), so neither supply relies on where the feeds fall.
 # pdngen drops a strap 0.1 um from another, so they stand 0.2 um apart.
-set column_straps [dict create VDD 3 VSS 1]
+set column_straps [dict create VDD 3 VSS 3]
 set strap_gap [expr { round(0.2 * $dbu) }]
 set width [expr { round($m7_width * $dbu) }]
 set track [expr { round(0.064 * $dbu) }]
