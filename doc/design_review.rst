@@ -66,7 +66,9 @@ First round
        the top's registers 256 to 501 ps). With channel spines and a balance
        of every sink group after the tree, top-route-6 has every coreclk
        register of the block at 342.8 to 402.4 ps at SS (59.6 ps) and within
-       40.3 ps at FF. Passes.
+       40.3 ps at FF, and top-route-7, in the locked outline on the corrected
+       partition views, at 389.9 to 448.5 ps (58.6 ps) and within 44.6 ps at
+       FF. Passes.
    * - 5
      - The prediction looked only at the mid-sample inside each pair, so a peak
        across the pair boundary went unflagged, and the plan's own stage count
@@ -86,7 +88,10 @@ First round
      - Sign-off grid and ir at the top, and the CI floorplan check of layers.
        Grid passes on every routed top. ir passes on top-route-6 (1.14% VDD,
        1.40% VSS against 2.0%) with extra M7 straps over the SRAM columns;
-       top-eco-1 dropped 4.19% on the regular pattern alone.
+       top-eco-1 dropped 4.19% on the regular pattern alone. In the locked
+       outline (signoff-clean-1) VSS dropped 2.67% at an SRAM with one VSS
+       strap over it; every SRAM column now gets three of each supply
+       (1569b70), not yet judged by a run. Open.
    * - 7
      - With the keep-out beside a 42 um column, every wire to ch3's SRAMs had
        to pass a 2 um slot.
@@ -113,7 +118,7 @@ First round
      - In shift every scan port is timed on its own chain's clock.
      - Shift-mode timing on the scanned netlists with no unconstrained
        endpoint: sign-off's constrained check passes in shift at both levels
-       (signoff-channel-5, top-route-6).
+       (signoff-channel-5, top-route-6, signoff-clean-1).
    * - 10
      - Reported: ``tx`` output, ``rx`` hold and ``sysref`` hold could not be met
        against 300 to 550 ps of clock insertion.

@@ -36,6 +36,10 @@ top-route-3       GDS, sign-off      -124.6     -3,499     -5.2       0        0
 top-route-4       GDS, sign-off      +0.9       0          +11.3      0        0      12,403    1,623
 top-route-5       GDS, sign-off      -40.2      -61.9      +14.6      0        n/a    n/a       n/a
 top-route-6       GDS, sign-off      +1.6       0          +12.2      0        0      12,403    1,623
+channel-route-3   GDS, sign-off      +14.97     0          n/a        0        n/a    78,949    9,919
+views-flat-1      analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
+top-route-7       GDS, sign-off      -34.8      -633       +10.4      0        n/a    12,356    n/a
+signoff-clean-1   GDS, sign-off      -17.2      -121.6     +4.7       0        0      12,201    n/a
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -55,13 +59,24 @@ top-route-4 failed its whole sign-off run only on clock slew at three
 registers, on stale pending rows and on the partition's report, which was
 older than the top's RTL; top-route-5 was judged by sign-off's
 checks up to the mutants and discarded; top-route-6 is top-route-4 with the
-leaf buffers moved after the ECO, and the top's database of record (SIGNOFF
-PASS).
+leaf buffers moved after the ECO, and passed sign-off (SIGNOFF PASS) in the
+old outline.
+
+channel-route-3 is the partition in its locked outline; its setup figure is
+the flow's at global route, and its whole sign-off run was stopped during DRC
+with every check it had finished passed. views-flat-1 compares the partition's
+views with flat timing on the databases of top-route-6. top-route-7 is the top
+in the locked outline on the corrected views, judged by sign-off's timing,
+electrical and clock checks only. signoff-clean-1 is the first clean
+``make signoff`` (commit 7469662): both levels from synthesis to sign-off;
+its figures are the top's, and the partition's are in its record.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
 ``signoff-channel.rst``, ``top-cts-1.rst``, ``top-route-2.rst``, ``review-ngen4.rst``,
 ``top-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst`` (top-route-5
-and top-route-6).
+and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
+``top-route-7.rst``, ``signoff-clean-1.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
-``layout_channel_route.png``, ``layout_top_route.png``, ``review_ngen4_keepout.png``.
+``layout_channel_route.png`` and ``layout_top_route.png`` (both from
+signoff-clean-1), ``review_ngen4_keepout.png``.

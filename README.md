@@ -9,98 +9,117 @@ in ASAP7 with OpenROAD-flow-scripts: a channel partition hardened once and
 placed four times, and a top with the register bridge, SYSREF alignment,
 registers and eight pulse SRAMs.
 
-![Routed top: four partitions, SRAM channels, south strip and keep-out (top-route-6, M2 to M4)](runs/layout_top_route.png)
+![Routed top in the locked outline: four partitions, SRAM channels, south strip and keep-out (signoff-clean-1, M2 to M4)](runs/layout_top_route.png)
 
-**Status: both levels are signed off (SIGNOFF PASS).** The partition's whole
-sign-off run (signoff-channel-5) and the top's (top-route-6,
-`runs/top-route-5.rst`) both give SIGNOFF PASS, with no pending row under any
-check. `make signoff` builds both levels to GDS from committed files. The
-databases of record were built stage by stage with the same make targets
-(top-route-6 from the routed database of top-route-4, whose ECO rounds it
-repeated exactly), not in one run from a clean checkout. The own checks pass
-on both levels: flat timing in both modes and both corners, the Gray
-buses, the clock report, scan shift through all ten chains, the SLVT share,
-the outline and the four-state reset check.
+**Status: not signed off in the locked outline.** The outline joined the
+locked limits at RTL freeze (partition die at most 17,600 um2, block at most
+94,900 um2 and 2.1 to 2.3:1). The earlier databases that passed sign-off
+(signoff-channel-5, top-route-6) lie in the old outline, which these goals
+reject. The first clean `make signoff` (commit 7469662, `runs/signoff-clean-1.rst`,
+2 h 54 min) meets the outline goals at both levels and fails sign-off on:
 
-**RTL freeze: commit 19c4bf0.** Later RTL changes need a reason from a
-report, a review or a failing test. The frozen design's outline, for the
-limits:
+- the partition's clock ports without a driving cell (sdc); restored in 8af1aae,
+- top setup -17.2 ps at SS on 26 column copies of the register command bus;
+  their address decode left the load enable in adea459,
+- top VSS drop 2.67% at an SRAM against 2.0%; three VSS straps per SRAM
+  column in 1569b70,
+- two top pins over the 320 ps slew limit after the ECO's last route (not fixed),
+- and levels, which follows the partition.
+
+The fixes after 7469662 have not been through a whole `make signoff` yet;
+each miss stands in `signoff/pending`. Everything else passes in that run:
+setup and hold at both levels' other endpoints, DRC, LVS, clocks, equivalence,
+crossings, the bench on RTL and netlists, coverage and mutants.
+
+**RTL freeze: commit 19c4bf0**, with one later change in the top only, for
+its two limiting paths: the core reset through copy registers of equal depth
+and the command bus copied per channel column (ed611b1, adea459). The
+partition's RTL is unchanged since the freeze.
 
 | Level | Die (um) | Core (um) | Area (um2) | Cells (synthesis / routed) |
 |---|---|---|---|---|
-| Partition | 88.182 x 201.42 | 87.102 x 200.34 | 17,761.6 | 73,959 / 78,876, 56.87% of the core |
-| Block | 439.6 x 218.7 (2.01:1) | 438.696 x 217.62 | 96,140.5 | top 7,387 / 12,403; 291,333 in all |
-
-The outline is not in the locked limits yet, so it stays listed in
-`signoff/pending`.
+| Partition | 92.016 x 189.54 (1:2.06) | 90.936 x 188.46 | 17,440.7 | 73,959 / 78,893, 57.86% of the core |
+| Block | 455.152 x 206.82 (2.20:1) | 454.288 x 205.74 | 94,134.5 | top 7,820 / 12,201; 291,767 in all |
 
 ## Targets and results
 
-Figures come from the runs named, recorded in `runs/`. The partition's are
-from channel-route-2 and its sign-off run at the frozen RTL
-(signoff-channel-5), the top's from top-route-6 (RTL 19c4bf0, flow d010709)
-and its whole sign-off run, and the own checks (`make own-checks`) on those
-databases.
+Figures come from signoff-clean-1 (commit 7469662), the first clean
+`make signoff`, unless the row names another run. The own checks were run on
+its databases afterwards with the scripts of 1569b70.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload` |
 | Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run |
-| Links apart at alignment | up to 6 rxclk cycles | 0 to 6, all 64 arm phases | bench `+test=align_sweep` |
-| Partition sign-off | SIGNOFF PASS | PASS, 26 checks | signoff-channel-5 |
-| Top sign-off | SIGNOFF PASS | PASS, 29 checks | top-route-6 |
-| Partition setup, SS, 5% OCV | at least 0 | +15.7 ps (func), +269.1 ps (shift) | signoff-channel-5 |
-| Partition hold, FF | at least 0 | +8.2 ps | signoff-channel-5 |
-| Top setup, SS, 5% OCV | at least 0 | +1.6 ps (func), +183.0 ps (shift) | top-route-6 |
-| Top hold, FF | at least 0 | +12.2 ps; output hold passes | top-route-6 |
-| Flat setup and hold across the block | at least 0 | func +1.6 ps at SS, +8.6 ps hold at FF; shift +183.0 ps, +8.6 ps | flat_timing.sh, top-route-6 |
-| Top signal slew, capacitance, fanout | Liberty and SDC limits | no pin over | top-route-6 |
-| Clock slew at the registers, TT | 60 ps | 52.4 ps | top-route-6 |
-| Top DRC, LVS | clean | clean (0 violations in the deck's windows, GDS equal to the database) | top-route-6 |
-| Partition utilization | 58% | 56.87% | measure_outline.py, channel-route-2 |
-| Channel between partitions | at most 12 um | 11.61 um (all three) | measure_outline.py, top-route-6 |
-| Skew within a partition | 80 ps per domain | 41.2 ps coreclk, 8.3 ps rxclk | clock_report.tcl, top-route-6 |
-| Skew, coreclk across the block | 100 ps | 59.6 ps at SS, 40.3 ps at FF | clock_report.tcl, top-route-6 |
-| Insertion delay | 350 ps rxclk, 595 ps coreclk | 96.0 ps, 402.4 ps | clock_report.tcl, top-route-6 |
-| Gray pointer buses (8) | 600 ps, spread 150 ps | 122.7 ps, 25.8 ps | flat_timing.sh, top-route-6 |
-| Static IR drop | 3% (2.0% top, 1.0% partition) | 0.46% partition; top 1.14% VDD, 1.40% VSS | signoff-channel-5, top-route-6 |
-| Power, top's workload | reported | 131.3 mW (4.6 mW clock), partitions 21.07 mW each | top-route-6 |
-| SLVT share | at most 25% of cells | 20.9% partition, 11.6% top | vt_share.py, top-route-6 |
-| Scan | 10 chains, no mixed clocks | all 10 shift at least 4096 bits clean, 31,861 flops | scan_shift.py on the final netlists |
-| Coverage | 90% of lines and branches | 100%, 100% | CI |
-| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-channel-5, top-route-6 |
-| Block outline | about 2.2:1 | 439.6 x 218.7 um, 96,140.5 um2, 2.01:1 | measure_outline.py |
-| Cells | planned 28,000 per channel, 11,000 top | 73,959 per channel after synthesis (78,876 placed), 7,387 top after synthesis (12,403 placed) | channel-route-2, top-route-6 |
+| Links apart at alignment | up to 6 rxclk cycles | 0 to 6, 258 alignments in 6 runs, all sample-aligned | `doc/link_skew.rst` (RTL) |
+| Partition sign-off | SIGNOFF PASS | FAIL on sdc only (25 passed) | signoff-clean-1 |
+| Top sign-off | SIGNOFF PASS | FAIL on slack, electrical, ir, levels (24 passed) | signoff-clean-1 |
+| Partition setup, SS, 5% OCV | at least 0 | +10.0 ps (func), +285.7 ps (shift) | signoff-clean-1 |
+| Partition hold, FF | at least 0 | +9.1 ps | signoff-clean-1 |
+| Top setup, SS, 5% OCV | at least 0 | **-17.2 ps** (func, 26 endpoints), +193.2 ps (shift) | signoff-clean-1 |
+| Top hold, FF | at least 0 | +4.7 ps | signoff-clean-1 |
+| Top signal slew | 320 ps | **2 pins over** (360.2, 345.1 ps) | signoff-clean-1 |
+| Clock slew at the registers, TT | 60 ps | 25.5 ps partition, 33.9 ps top | signoff-clean-1 |
+| Partition clock-pin budget | 65 ps coreclk, 25 ps rxclk at SS | 22.2 to 23.1 ps, 23.8 to 23.9 ps | clock_report.tcl, top-route-7 |
+| DRC, LVS | clean | clean at both levels | signoff-clean-1 |
+| Partition die area | at most 17,600 um2 | 17,440.7 um2 | signoff-clean-1 |
+| Block die area, aspect ratio | at most 94,900 um2, 2.1 to 2.3 | 94,134.5 um2, 2.20:1 | signoff-clean-1 |
+| Partition utilization | 58% | 57.86% | signoff-clean-1 |
+| Channel between partitions | at most 12 um | 11.664 um (all three) | measure_outline.py, top-route-7 |
+| Skew, coreclk across the block | 100 ps | 58.6 ps at SS, 44.6 ps at FF | clock_report.tcl, top-route-7 |
+| Insertion delay | 350 ps rxclk, 595 ps coreclk | 97.0 ps, 448.5 ps | clock_report.tcl, top-route-7 |
+| Gray pointer buses (8) | 600 ps, spread 150 ps | 122.7 ps, 26.7 ps (top-route-6) | `doc/gray_buses.rst` |
+| Static IR drop | 3% (2.0% top, 1.0% partition) | partition 0.51%; top **2.67% VSS** | signoff-clean-1 |
+| Power, top's workload | reported | 128.9 mW (top), partitions 20.6 mW each | signoff-clean-1 |
+| SLVT share | at most 25% of cells | 21.2% partition, 9.1% top | vt_share.py, signoff-clean-1 |
+| Coverage | 90% of lines and branches | 100%, 100% | signoff-clean-1 |
+| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-clean-1 |
 
 ## Open items
 
-Each is listed in `signoff/pending`.
+Each sign-off miss is listed in `signoff/pending`.
 
-- The outline has not joined the locked limits. It is reported above and in
-  the plan.
-- The block outline is 2.01:1, not the planned 2.2:1, because the partitions
-  grew while the channels and the keep-out column kept their widths (plan,
-  Size and outline).
+- The fixes made after signoff-clean-1 (driving cell on the partition's clock
+  ports, column copies without decode, VSS straps over the SRAMs) need one
+  more clean `make signoff`.
+- Two top pins exceed the slew limit after the ECO's last route. The ECO's
+  repair holds its 20% margin on its own extraction, and the final route
+  makes these two nets longer (an INVx1 into a partition pin over 80 um, a
+  channel split buffer's input on a 150 um net).
+- The views check (`make views-check`) has not yet passed on views of a top
+  built on the corrected partition views; on the views of top-route-6 it
+  failed by up to 245 ps at the block's ports (the partition views then
+  lacked their parasitics, views-flat-1).
+- Boundary slack on the views against flat timing differs by more than 10 ps
+  on rx (the top's link budgets have no rxclk register to count from on the
+  views), align and cfg (setup about 86 ps better on the views, cause not
+  found) and scan (no scan arcs in the func views) (views-flat-1).
 
 Seen and left alone:
 
-- The partitions' timing views give their flops about 120 ps of clock
-  latency, flat timing about 200 ps (the views see an ideal edge at the
-  clock pin). The top's tree is balanced to the flat figure, so sign-off,
-  which reads the views, sees the partitions' outputs early, and hold repair
-  covers it. Flat timing passes in both modes and both corners.
-- Setup at the top is met with little room: +1.6 ps at SS in sign-off and in
-  flat timing, on the synchronized core reset into the register
-  map's alignment delays.
-- Sign-off judges clock slew at the registers' clock pins. The tree's inner
-  pins are not judged; the moved leaf buffers' input pins see 68 to 71 ps at
-  TT on the flow's own extraction, and three other inner pins 62 to 67 ps.
+- The partition views were written without the extraction read back until
+  8972ff4, so every top built before it timed the partitions with ideal
+  wires (views-flat-1). The earlier sign-off results of the top rest on those
+  views.
+- The platform's SRAM model (`fakeram7_64x21.v`) ORs each write into the old
+  word. Sign-off's bench uses its own model; `link_skew.py` compiles a copy
+  with a plain write; the reset check and the scan shift use the model as
+  shipped, which neither of them writes.
+- The SRAM's cell is empty in the block's GDS: the platform ships only its
+  abstract and timing model.
+- The tree's inner pins at TT see up to 87.4 ps at the input of a BUFx2 clock
+  balance buffer (top-route-7); sign-off judges clock slew only at register
+  pins.
 - A change ahead of the top's ECO reshuffles every route after it, so the
   ECO's outcome is not stable against small changes upstream (top-route-5).
 
-Mutant survivors: the partition's 1, 24 and 99 and the top's 2 and 100 are
-proved equivalent at the ports with SymbiYosys (`formal/mutants/run_checks.sh`,
-ten jobs, four of which must fail and do).
+Mutant survivors: the partition's 1, 24 and 99 and the top's two (the
+inverted `part_low_11[3]` of `cfr_final_clip.v` line 46, and the inverted
+`!rst_n` of `cfr_generator.v` line 31, drawn as 100 at 19c4bf0 and as 101 in
+signoff-clean-1) are proved equivalent at the ports with SymbiYosys
+(`formal/mutants/run_checks.sh`, ten jobs, four of which must fail and do).
+The proofs were not run again on the RTL of ed611b1 and adea459, which
+changes neither mutated line.
 
 ## Tools
 
@@ -127,9 +146,11 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels to GDS, the hand-off views, `signoff run` at both levels and the own checks |
-| `make views` | GDS, LEF, Liberty (three corners), netlist, SPEF and each mode's SDC of both levels, in `build/views` |
-| `make own-checks` | scan shift, SLVT share, flat timing with the Gray buses, clock report, outline, reset check |
+| `make signoff` | both levels to GDS, the hand-off views, `signoff run --record` at both levels, the own checks, the views check and the link-skew record, each run to the end (about 3 hours on 8 threads) |
+| `make views` | GDS, LEF, Liberty (three corners), netlist, SPEF and each mode's SDC of both levels, in `build/views`, then the views check |
+| `make gray-report` | the top's flat timing in both modes at SS, TT and FF, and `doc/gray_buses.rst` |
+| `make link-skew` | the aligning bench runs in three seeds, and `doc/link_skew.rst` |
+| `make own-checks` | scan shift, SLVT share, flat timing with the Gray buses, clock report with the partition pin budget, outline, reset check |
 | `make channel-final`, `make top-final` | one level to GDS |
 | `make review-ngen4` | the design review's global route of the top at NGEN 4 |
 | `make bench`, `make model`, `make cases` | function checks |
@@ -138,7 +159,7 @@ Other targets:
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`plan.rst`, `interface.rst`), design review |
+| `doc/` | specification (`plan.rst`, `interface.rst`), design review, integration notes, and the generated Gray bus report and link-skew record |
 | `rtl/` | Verilog, one module per file |
 | `tb/` | the self-checking top-level testbench and the four-state reset bench |
 | `model/` | bit-accurate reference model and the case generator |
