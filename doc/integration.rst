@@ -14,20 +14,20 @@ clocking and power grid are derived in the Spindletree-CFR design plan.
 Outline and keep-out
 --------------------
 
-The outline is being resized. The table gives both the figures of the design
-plan (section Size and outline) as it stands and those of the hand-off views
-built from the current databases, and the views are rebuilt once the new
-outline is routed. Pins, SRAMs, straps and the keep-out are placed by query
-from the die and the partitions' positions, so the pin map below holds for
-either outline, while the coordinates quoted in it are those of the current
-views.
+The block is 455.152 x 206.82 um (2.20:1) and each partition 92.016 x
+189.54 um, as the design plan derives them (section Size and outline) and the
+first clean build of that outline made them (signoff-clean-1). Pins, SRAMs,
+straps and the keep-out are placed by query from the die and the partitions'
+positions. The coordinates and latencies quoted below under "current views"
+were read from the views of the earlier outline (top-route-6, 439.6 x
+218.7 um) and are refreshed when the views of a signed-off build are written.
 
-=============== ===================== ======================== ===================
-Level           Design plan (um)      Current views (um)       Source of the views
-=============== ===================== ======================== ===================
-``cfr_channel`` 92.016 x 189.54       88.182 x 201.42 (1:2.28) channel-route-2
-``cfr_top``     455.152 x 206.82      439.6 x 218.7 (2.01:1)   top-route-6
-=============== ===================== ======================== ===================
+=============== ===================== ========== =====================
+Level           Die (um)              Ratio      Run
+=============== ===================== ========== =====================
+``cfr_channel`` 92.016 x 189.54       1:2.06     signoff-clean-1
+``cfr_top``     455.152 x 206.82      2.20:1     signoff-clean-1
+=============== ===================== ========== =====================
 
 The sampling-clock PLL is placed by the chip in a 40 x 40 um keep-out at the
 block's south-east corner, inside the block's outline. There the block has no
@@ -220,8 +220,8 @@ There is one supply pair, VDD and VSS, and the block's supply pins are its M7
 straps. They are 0.544 um wide and run the full height of the core, VSS and
 VDD alternating with a pitch of 10.8 um for each net (first VSS strap at
 x = 2.16 um, first VDD strap at 3.184 um in the current views). Each SRAM
-column has extra full-height straps over the macro, three VDD straps and one
-VSS strap in all.
+column has extra full-height straps over the macro, three VDD and three VSS
+straps in all (from 1569b70; the current views have one VSS strap there).
 
 The chip grid must feed every M7 strap from M8 straps that cross the block
 horizontally. The block's IR analysis assumes M8 VDD straps every 21.6 um from
