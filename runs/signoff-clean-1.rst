@@ -68,5 +68,29 @@ Causes and what followed:
 * levels fails because the partition failed.
 
 The own checks were run afterwards on these databases, in the same clone
-updated to the scripts of 1569b70 (``make -k own-checks``); their results
-are in the README and below when they finished.
+updated to the scripts of 1569b70 (``make -k own-checks``, 8 threads):
+
+=============================== ==========================================
+Check                           Result
+=============================== ==========================================
+four-state reset                PASS
+scan shift                      PASS, all 5 partition and 10 block chains
+SLVT share                      21.2% partition, 9.1% top (PASS)
+outline (measure_outline.py)    PASS, partition 57.86%, die areas, 2.20:1
+partition flat timing           PASS: setup +10.0 ps SS, hold +9.0 ps FF,
+                                shift +285.7 ps
+partition clock report          PASS: coreclk 186.7 to 224.3 ps at SS (37.6
+                                ps skew); inner pins at most 82.2 ps at TT
+block flat timing               **FAIL**: func setup -17.2 ps at SS (the same
+                                26 endpoints), func hold -9.7 ps at FF
+Gray pointer buses              PASS: 129.2 ps, spread 23.3 ps at SS
+=============================== ==========================================
+
+The flat hold miss at FF runs from ``u_ch2/...generator[0].u_generator.pm_read``
+into the SRAM of ``pulse_memory[4]``: -9.67 ps, 36.9 ps in all. Sign-off reads
+the top on the partition views and found hold met (+4.7 ps), so the views
+and flat timing differ on this partition-to-SRAM path; the SRAM's timing is
+itself an estimate (typical-only view, derated). It is not fixed, and stands
+in ``signoff/pending`` as ``flat_hold``. ``doc/gray_buses.rst`` was written by
+this run (its header names commit 1569b70 as dirty, because the clone held
+the recorded ``runs/signoff.csv``).

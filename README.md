@@ -20,11 +20,19 @@ reject. The first clean `make signoff` (commit 7469662, `runs/signoff-clean-1.rs
 
 - the partition's clock ports without a driving cell (sdc); restored in 8af1aae,
 - top setup -17.2 ps at SS on 26 column copies of the register command bus;
-  their address decode left the load enable in adea459,
+  their address decode left the load enable in adea459, which was not enough
+  (-44.0 ps in top-route-8: the bridge stands in the channel east of u_ch0,
+  and one core cycle carries each command across the strip),
 - top VSS drop 2.67% at an SRAM against 2.0%; three VSS straps per SRAM
   column in 1569b70,
 - two top pins over the 320 ps slew limit after the ECO's last route (not fixed),
 - and levels, which follows the partition.
+
+Of the own checks on those databases, flat timing of the block also misses
+hold at FF by 9.7 ps, on a partition's pulse memory read into an SRAM, where
+sign-off on the partition views reads hold as met (not fixed). The rest pass:
+reset, scan shift, SLVT share, outline, the partition's flat timing and clock
+report, and the Gray buses.
 
 The fixes after 7469662 have not been through a whole `make signoff` yet;
 each miss stands in `signoff/pending`. Everything else passes in that run:
@@ -58,6 +66,7 @@ its databases afterwards with the scripts of 1569b70.
 | Partition hold, FF | at least 0 | +9.1 ps | signoff-clean-1 |
 | Top setup, SS, 5% OCV | at least 0 | **-17.2 ps** (func, 26 endpoints), +193.2 ps (shift) | signoff-clean-1 |
 | Top hold, FF | at least 0 | +4.7 ps | signoff-clean-1 |
+| Flat setup and hold across the block | at least 0 | func -17.2 ps at SS, **hold -9.7 ps at FF**; shift +193.2 ps | flat_timing.sh, signoff-clean-1 |
 | Top signal slew | 320 ps | **2 pins over** (360.2, 345.1 ps) | signoff-clean-1 |
 | Clock slew at the registers, TT | 60 ps | 25.5 ps partition, 33.9 ps top | signoff-clean-1 |
 | Partition clock-pin budget | 65 ps coreclk, 25 ps rxclk at SS | 22.2 to 23.1 ps, 23.8 to 23.9 ps | clock_report.tcl, top-route-7 |
@@ -68,7 +77,7 @@ its databases afterwards with the scripts of 1569b70.
 | Channel between partitions | at most 12 um | 11.664 um (all three) | measure_outline.py, top-route-7 |
 | Skew, coreclk across the block | 100 ps | 58.6 ps at SS, 44.6 ps at FF | clock_report.tcl, top-route-7 |
 | Insertion delay | 350 ps rxclk, 595 ps coreclk | 97.0 ps, 448.5 ps | clock_report.tcl, top-route-7 |
-| Gray pointer buses (8) | 600 ps, spread 150 ps | 122.7 ps, 26.7 ps (top-route-6) | `doc/gray_buses.rst` |
+| Gray pointer buses (8) | 600 ps, spread 150 ps | 129.2 ps, 23.3 ps (SS) | `doc/gray_buses.rst`, signoff-clean-1 |
 | Static IR drop | 3% (2.0% top, 1.0% partition) | partition 0.51%; top **2.67% VSS** | signoff-clean-1 |
 | Power, top's workload | reported | 128.9 mW (top), partitions 20.6 mW each | signoff-clean-1 |
 | SLVT share | at most 25% of cells | 21.2% partition, 9.1% top | vt_share.py, signoff-clean-1 |
@@ -79,9 +88,16 @@ its databases afterwards with the scripts of 1569b70.
 
 Each sign-off miss is listed in `signoff/pending`.
 
-- The fixes made after signoff-clean-1 (driving cell on the partition's clock
-  ports, column copies without decode, VSS straps over the SRAMs) need one
-  more clean `make signoff`.
+- Top setup on the register command bus: the bridge's command registers are
+  placed in a channel at the block's west end, and every command path to the
+  far columns crosses the strip in one core cycle (-44.0 ps, top-route-8).
+  The bridge must be held in the strip's centre or the command must take a
+  register stage per column ahead of any decode; neither is done.
+- The other fixes made after signoff-clean-1 (driving cell on the
+  partition's clock ports, VSS straps over the SRAMs) need one more clean
+  `make signoff`.
+- Flat hold at FF -9.7 ps on a partition's pulse memory read into an SRAM
+  (`flat_hold` in `signoff/pending`).
 - Two top pins exceed the slew limit after the ECO's last route. The ECO's
   repair holds its 20% margin on its own extraction, and the final route
   makes these two nets longer (an INVx1 into a partition pin over 80 um, a
