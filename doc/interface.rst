@@ -50,7 +50,7 @@ once ``reg_ack`` is low. ``reg_rdata`` is 0 for a write.
 
 Every register lives in the core domain, so an access crosses into it and back.
 An access takes a few register clock cycles. In the core domain a register
-access takes 4 core cycles and a pulse memory access 10, and up to 24 more when
+access takes 5 core cycles and a pulse memory access 11, and up to 24 more when
 it waits for a pulse generator (see Pulse memory). While the core domain is in
 reset an access is not acknowledged. It is carried out, on the reset values,
 once the reset ends.

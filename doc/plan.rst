@@ -374,20 +374,33 @@ from them. From the bridge's registers straight to the SRAMs, the write data
 missed a core cycle by 40.2 ps (top-route-5). The column's access register adds
 one core cycle to a pulse memory access. The channel registers use the copied
 data in the cycle after the decode, as they used the bridge's before, so a
-register access keeps its length. The interface document gives both counts
-(section Register port).
+register access kept its length; the command stage below adds one core cycle
+to both. The interface document gives both counts (section Register port).
 
 Every column's copy loads on every command, whatever its address. When a copy
 loaded only for a command to its own channel registers or pulse memories, the
 address decode sat in its load enable, and the copies of column 3 missed a
-core cycle by 34.8 ps on 29 endpoints (top-route-7). Loading them all is safe
-because the bridge takes no new command until the current one is answered. The
-channel registers take the copied data only in the cycle after the decode, when
-their own decode registers select them, and a pulse memory access reads the
-copy only while its command is served. For example, a write to ch1's
-STAGE1_CONFIG also lands in the copies of columns 0, 2 and 3, but no register
-or SRAM there takes it. The four copies are then equal, so they carry the keep
-attribute to stop synthesis from merging them.
+core cycle by 34.8 ps on 29 endpoints (top-route-7). With ``command_valid``
+as every copy's load enable, and the channel registers still decoding the
+bridge's bus in the same cycle, the bridge's ``command_valid`` missed a core
+cycle by 44.0 ps on 42 endpoints in the channel registers and the copies of
+column 2 and 3 (top-route-8): placement put the bridge east of ch0, so the
+bus crossed most of the strip in one cycle into a wide load enable.
+
+So the command now passes a command stage before anything decodes it. The
+stage is a central copy of the whole command beside the register map and a
+copy at the foot of each column (valid bit, the channel select decoded from
+the bridge's bus, write bit, word address bits 5:0 and write data bits 20:0).
+Every copy loads on every core cycle, with no load enable, so the only path
+out of the bridge is a wire with one flop at its end in each column. The
+bridge holds its bus from one accepted command to the next, so each copy holds
+the served command from the cycle after ``command_valid`` until the next one.
+The register map decodes from the central copy and each channel's registers
+from their column's copy, in the same cycle, so every relation between them
+is as before, one core cycle later. A register access therefore takes 5 core
+cycles and a pulse memory access 11. The copies are equal, so they carry the
+keep attribute to stop synthesis from merging them; the valid copies take the
+core or the channel's reset.
 
 The same holds for every other net of the top: a wire from one channel to the
 next runs down to the strip and up again, two to three times as long as the

@@ -1,15 +1,15 @@
 // Register map in the core domain.
-// A command from the bridge is decoded in one cycle (each channel's registers
-// decode their own commands beside them), carried out in the next,
-// and the read word is gathered in the cycle after and answered one cycle later.
-// The write data and the pulse memory address are copied into registers at the
-// foot of each channel column in the decode cycle, so no command wire runs along
-// the strip and up a channel in one cycle. A pulse memory access of a disabled
-// stage first waits until its generator is idle, then passes the column's access
-// register and a register beside the SRAM, takes one SRAM cycle and is answered
-// from the access read register beside the SRAM. The read words come from every
-// partition's corner of the block, so they pass one register on the way to the
-// answer.
+// A command from the bridge first passes a command stage: a central copy beside
+// the register map and a copy at the foot of each channel column, loaded on every
+// core cycle, so the only path out of the bridge is one wire to each copy with no
+// decode and no load enable. From its copy, a command is decoded in one cycle
+// (each channel's registers decode their own commands beside them), carried out
+// in the next, and the read word is gathered in the cycle after and answered one
+// cycle later. A pulse memory access of a disabled stage first waits until its
+// generator is idle, then passes the column's access register and a register
+// beside the SRAM, takes one SRAM cycle and is answered from the access read
+// register beside the SRAM. The read words come from every partition's corner of
+// the block, so they pass one register on the way to the answer.
 module cfr_core_regs #(parameter NGEN = 2) (
   input  wire                   coreclk,
   input  wire                   rst_n,
@@ -51,6 +51,35 @@ module cfr_core_regs #(parameter NGEN = 2) (
   localparam [3:0] NGEN_FIELD = NGEN;
   localparam [31:0] PARAMETERS_VALUE = {24'd0, 4'd4, NGEN_FIELD};
 
+  // Command stage. The bridge holds its command bus from one accepted command to
+  // the next, so every copy holds the served command from the cycle after
+  // command_valid until the next command. With the decode in the copies' load
+  // enable, column 3's copies missed a core cycle by 34.8 ps (top-route-7); with
+  // command_valid as every copy's load enable and the channels' decode on the
+  // bridge's bus, by 44.0 ps (top-route-8). The copies are equal, so keep stops
+  // synthesis from merging them. Bits 31:21 of the write data carry no field of
+  // a channel register or a pulse word.
+  reg        stage_valid;
+  reg        stage_write;
+  reg [11:0] stage_addr;
+  reg [31:0] stage_wdata;
+  reg [3:0] column_valid;
+  reg [3:0] column_channel;
+
+  (* keep *)
+  always @(posedge coreclk)
+    if (!rst_n)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= command_valid;
+
+  (* keep *)
+  always @(posedge coreclk) begin
+    stage_write <= command_write;
+    stage_addr <= command_addr;
+    stage_wdata <= command_wdata;
+  end
+
   // decode
   reg decode_valid;
   reg decode_write;
@@ -63,18 +92,18 @@ module cfr_core_regs #(parameter NGEN = 2) (
   wire [3:0] channel_select;
   wire [MEMORIES-1:0] memory_select;
 
-  assign global_hit = command_addr[11:2] == 10'd0;
-  assign channel_hit = (command_addr[11:6] == 6'b000100) & (command_addr[3:0] < 4'd7);
-  assign memory_hit = command_addr[11:10] == 2'b10;
+  assign global_hit = stage_addr[11:2] == 10'd0;
+  assign channel_hit = (stage_addr[11:6] == 6'b000100) & (stage_addr[3:0] < 4'd7);
+  assign memory_hit = stage_addr[11:10] == 2'b10;
 
   genvar g;
   genvar k;
   generate
     for (k = 0; k < 4; k = k + 1) begin : channel_decode
-      assign channel_select[k] = channel_hit & (command_addr[5:4] == k);
+      assign channel_select[k] = channel_hit & (stage_addr[5:4] == k);
     end
     for (g = 0; g < MEMORIES; g = g + 1) begin : memory_decode
-      assign memory_select[g] = memory_hit & (command_addr[9:6] == g);
+      assign memory_select[g] = memory_hit & (stage_addr[9:6] == g);
     end
   endgenerate
 
@@ -82,34 +111,38 @@ module cfr_core_regs #(parameter NGEN = 2) (
     if (!rst_n)
       decode_valid <= 1'b0;
     else
-      decode_valid <= command_valid;
+      decode_valid <= stage_valid;
 
   integer decode_index;
   always @(posedge coreclk)
-    if (command_valid) begin
-      decode_write <= command_write;
+    if (stage_valid) begin
+      decode_write <= stage_write;
       for (decode_index = 0; decode_index < 4; decode_index = decode_index + 1)
-        decode_global[decode_index] <= global_hit & (command_addr[1:0] == decode_index[1:0]);
+        decode_global[decode_index] <= global_hit & (stage_addr[1:0] == decode_index[1:0]);
       decode_channel <= channel_select;
       decode_memory <= memory_select;
     end
 
-  // Command copies at the foot of each channel column. Every copy loads on every
-  // command. With the address decode in the load enable, the copies of column 3
-  // missed a core cycle by 34.8 ps (top-route-7). The bridge serves one command
-  // at a time, and the copies are read only while it is served, by the selected
-  // channel's registers or by the pulse memory access. The four copies are equal,
-  // so keep stops synthesis from merging them. Bits 31:21 of the write data carry
-  // no field of a channel register or a pulse word.
+  // The column copies: the channel select is decoded from the bridge's bus, which
+  // is held, so the copy's valid bit alone marks the command's cycle. A column's
+  // valid copy takes that channel's reset.
   generate
     for (k = 0; k < 4; k = k + 1) begin : column
+      wire bridge_channel_hit = (command_addr[11:6] == 6'b000100) & (command_addr[3:0] < 4'd7)
+                              & (command_addr[5:4] == k);
       (* keep *)
       always @(posedge coreclk)
-        if (command_valid) begin
-          column_write[k] <= command_write;
-          column_addr[6*k +: 6] <= command_addr[5:0];
-          column_data[21*k +: 21] <= command_wdata[20:0];
-        end
+        if (!channel_rst_n[k])
+          column_valid[k] <= 1'b0;
+        else
+          column_valid[k] <= command_valid;
+      (* keep *)
+      always @(posedge coreclk) begin
+        column_channel[k] <= bridge_channel_hit;
+        column_write[k] <= command_write;
+        column_addr[6*k +: 6] <= command_addr[5:0];
+        column_data[21*k +: 21] <= command_wdata[20:0];
+      end
     end
   endgenerate
 
@@ -139,15 +172,15 @@ module cfr_core_regs #(parameter NGEN = 2) (
   wire global_write;
 
   assign global_write = decode_valid & decode_write;
-  assign arm_request = global_write & decode_global[2] & command_wdata[0];
+  assign arm_request = global_write & decode_global[2] & stage_wdata[0];
 
   always @(posedge coreclk)
     if (!rst_n) begin
       open_delay <= 8'd8;
       release_delay <= 8'd40;
     end else if (global_write && decode_global[3]) begin
-      open_delay <= command_wdata[7:0];
-      release_delay <= command_wdata[15:8];
+      open_delay <= stage_wdata[7:0];
+      release_delay <= stage_wdata[15:8];
     end
 
   always @(posedge coreclk)
@@ -175,9 +208,9 @@ module cfr_core_regs #(parameter NGEN = 2) (
       cfr_channel_regs u_channel_regs (
         .coreclk           (coreclk),
         .rst_n             (channel_rst_n[k]),
-        .command           (command_valid & channel_select[k]),
-        .command_write     (command_write),
-        .command_offset    (command_addr[3:0]),
+        .command           (column_valid[k] & column_channel[k]),
+        .command_write     (column_write[k]),
+        .command_offset    (column_addr[6*k +: 4]),
         .wdata             ({11'd0, column_data[21*k +: 21]}),
         .memory_refused    (memory_refused[k]),
         .status_clear      (arm_delay[1]),

@@ -105,7 +105,11 @@ export ECO_RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 # register still missed by 12.4 ps after the last route (top-route-4 trial).
 export ECO_SETUP_MARGIN = 25
 export ECO_HOLD_MARGIN = 15
-export ECO_SLEW_MARGIN = 20
+# Every round routes all signal nets again, so a net can come out longer than
+# it was extracted. Repaired to 20% under the limit, two long strip nets came
+# out at 345.1 and 360.2 ps after the last route (signoff-clean-1), so slews
+# and capacitances are repaired to 40% under it.
+export ECO_SLEW_MARGIN = 40
 export ECO_ROUNDS = 3
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
