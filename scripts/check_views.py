@@ -162,12 +162,14 @@ def write_wrapper(netlist, path):
 
 
 def write_model_sdc(source, path):
-    """The block's SDC without the exceptions on its internal pins, which the model can't hold."""
+    """The block's SDC without the exceptions and the clock uncertainty on its internal pins,
+    which the model can't hold."""
     kept = []
     dropped = 0
     for number, line in enumerate(open(source), 1):
         if "get_pins" in line:
-            if not re.match(r"\s*set_(max_delay|false_path|multicycle_path)\b", line) or line.rstrip().endswith("\\"):
+            if (not re.match(r"\s*set_(max_delay|false_path|multicycle_path|clock_uncertainty)\b", line)
+                    or line.rstrip().endswith("\\")):
                 raise ValueError(f"{source} line {number}: internal pins outside a one-line exception")
             dropped += 1
             continue
