@@ -68,7 +68,8 @@ First round
        register of the block at 342.8 to 402.4 ps at SS (59.6 ps) and within
        40.3 ps at FF, and top-route-7, in the locked outline on the corrected
        partition views, at 389.9 to 448.5 ps (58.6 ps) and within 44.6 ps at
-       FF. Passes.
+       FF. The build of record (signoff-clean-2) has them at 386.8 to
+       449.4 ps (62.6 ps) at SS and within 46.3 ps at FF. Passes.
    * - 5
      - The prediction looked only at the mid-sample inside each pair, so a peak
        across the pair boundary went unflagged, and the plan's own stage count
@@ -91,7 +92,8 @@ First round
        top-eco-1 dropped 4.19% on the regular pattern alone. In the locked
        outline (signoff-clean-1) VSS dropped 2.67% at an SRAM with one VSS
        strap over it; every SRAM column now gets three of each supply
-       (1569b70), not yet judged by a run. Open.
+       (1569b70), and the build of record (signoff-clean-2) drops 1.08%.
+       Passes.
    * - 7
      - With the keep-out beside a 42 um column, every wire to ch3's SRAMs had
        to pass a 2 um slot.
@@ -110,7 +112,9 @@ First round
        455 ps on ``tx_*``.
      - Top timing at SS on ``tx*`` and ``rx*`` after routing (flat,
        top-route-2): worst setup +181.0 ps on ``tx*`` and +234.7 ps on ``rx*``,
-       against +172.9 ps and +267.9 ps inside the partition.
+       against +172.9 ps and +267.9 ps inside the partition. In the build of
+       record (signoff-clean-2, flat): +168.7 ps on ``tx*`` and +184.2 ps on
+       ``rx*``.
    * - 9
      - Scan ports were timed on regclk, so in shift the paths to the coreclk
        and rxclk chains crossed asynchronous clocks and went untimed.
@@ -118,7 +122,7 @@ First round
      - In shift every scan port is timed on its own chain's clock.
      - Shift-mode timing on the scanned netlists with no unconstrained
        endpoint: sign-off's constrained check passes in shift at both levels
-       (signoff-channel-5, top-route-6, signoff-clean-1).
+       (signoff-channel-5, top-route-6, signoff-clean-1, signoff-clean-2).
    * - 10
      - Reported: ``tx`` output, ``rx`` hold and ``sysref`` hold could not be met
        against 300 to 550 ps of clock insertion.
@@ -130,7 +134,9 @@ First round
        levels: the partition passes (signoff-channel-5), and at the top setup
        and output hold pass on top-route-6 (flat: ``tx*`` setup +162.4 ps at
        SS). Output hold on ``tx*`` had missed
-       by 35.6 ps at FF before the top's tree was balanced (top-route-2).
+       by 35.6 ps at FF before the top's tree was balanced (top-route-2). In
+       the build of record (signoff-clean-2) func timing passes at both levels
+       in sign-off and in flat timing, ``tx*`` hold +49.2 ps at FF (flat).
 
 Second round
 ------------

@@ -16,17 +16,16 @@ Outline and keep-out
 
 The block is 455.152 x 206.82 um (2.20:1) and each partition 92.016 x
 189.54 um, as the design plan derives them (section Size and outline) and the
-first clean build of that outline made them (signoff-clean-1). Pins, SRAMs,
-straps and the keep-out are placed by query from the die and the partitions'
-positions. The coordinates and latencies quoted below under "current views"
-were read from the views of the earlier outline (top-route-6, 439.6 x
-218.7 um) and are refreshed when the views of a signed-off build are written.
+build of record made them (signoff-clean-2, commit aa759b8, release 1.0).
+Pins, SRAMs, straps and the keep-out are placed by query from the die and the
+partitions' positions. The coordinates and latencies quoted below were read
+from the hand-off views and flat timing of that build.
 
 =============== ===================== ========== =====================
 Level           Die (um)              Ratio      Run
 =============== ===================== ========== =====================
-``cfr_channel`` 92.016 x 189.54       1:2.06     signoff-clean-1
-``cfr_top``     455.152 x 206.82      2.20:1     signoff-clean-1
+``cfr_channel`` 92.016 x 189.54       1:2.06     signoff-clean-2
+``cfr_top``     455.152 x 206.82      2.20:1     signoff-clean-2
 =============== ===================== ========== =====================
 
 The sampling-clock PLL is placed by the chip in a 40 x 40 um keep-out at the
@@ -49,15 +48,16 @@ over its own partition, and an interpolator's under it, so that each channel's
 data runs straight through the block from north to south.
 
 ======== =========================================== ===== ====================================
-Edge     Pins                                        Layer Place (current views)
+Edge     Pins                                        Layer Place (signoff-clean-2 views)
 ======== =========================================== ===== ====================================
 north    ``rx{k}_data``, ``rx{k}_valid``,            M5    over partition ``u_ch{k}``, for
-         ``rx{k}_somb``, ``rxclk{k}``,                     ``k = 0`` x 2.4 to 86.6 um, each next
-         ``rx{k}_rst_n``                                   channel 99.792 um further east
+         ``rx{k}_somb``, ``rxclk{k}``,                     ``k = 0`` x 2.4 to 90.4 um, each next
+         ``rx{k}_rst_n``                                   channel 103.68 um further east
 south    ``tx{k}_data``, ``tx{k}_valid``,            M5    under partition ``u_ch{k}``, for
-         ``tx{k}_sat``                                     ``k = 0`` x 34.0 to 72.5 um
+         ``tx{k}_sat``                                     ``k = 0`` x 35.5 to 75.6 um, each
+                                                           next 103.68 um further east
 south    ``coreclk``, ``core_rst_n``, ``sysref``     M5    between ``u_ch1`` and ``u_ch2``,
-                                                           x 188.4 to 200.0 um
+                                                           x 196.1 to 207.8 um
 west     ``regclk``, ``reg_rst_n``, ``reg_req``,     M4    in the south strip, y 4.2 to 14.0 um
          ``reg_we``, ``reg_addr``, ``reg_wdata``,
          ``reg_ack``, ``reg_rdata``, ``scan_en``,
@@ -88,15 +88,15 @@ The block's trees start at its clock pins. The views are written with zero
 source latency, so the chip delivers each clock to its pin as an edge at time
 zero, driven as by a BUFx4 (the driving cell of the block's constraints), and
 balances its own trees to the block's pins. The insertion delay inside the
-block, from the pin to the clock pins of the registers, is taken from flat
-timing of top-route-6 (``build/flat/top_clocks/clock_report.txt``):
+block, from the pin to the clock pins of the registers and SRAMs, is taken
+from flat timing of signoff-clean-2 (``build/flat/top_clocks/clock_report.txt``):
 
 =========== ============================ ============================
 Clock       SS, min / mean / max (ps)    FF, min / mean / max (ps)
 =========== ============================ ============================
-coreclk     342.8 / 379.2 / 402.4        224.2 / 245.2 / 264.5
-rxclk0-3    87.4 / 91.1 / 96.0           53.8 / 57.8 / 63.2
-regclk      52.2 / 53.8 / 55.2           31.8 / 33.6 / 35.0
+coreclk     386.8 / 422.9 / 449.4        255.6 / 280.2 / 301.9
+rxclk0-3    87.0 / 92.1 / 97.0           53.5 / 58.6 / 63.8
+regclk      72.1 / 73.8 / 74.9           43.2 / 44.9 / 46.0
 =========== ============================ ============================
 
 coreclk's figures include the pulse SRAMs and every partition flop. The SRAMs'
@@ -108,21 +108,22 @@ Port budgets
 The budgets in ``flow/constraints/cfr_top.sdc`` are counted from the block's
 mean clock arrival, not from the clock pin. Each input and output delay names
 a reference register whose clock arrival lies nearest the mean of its domain.
-At the pin, a budget therefore moves by that reference latency, which flat
-timing of the current views gives as follows (late for the maximum delays,
-early for the minimum ones):
+At the pin, a budget therefore moves by that reference latency. Flat timing
+of signoff-clean-2 gives these mean arrivals, from which the reference
+registers are chosen (the written SDC names each one; its late and early
+arrivals carry the 5% derates):
 
 =========== ================= =================
-Clock       SS, late / early  FF, late / early
+Clock       SS, mean (ps)     FF, mean (ps)
 =========== ================= =================
-coreclk     398.1 / 343.2     257.0 / 224.4
-rxclk0-3    96.1 / 79.1       60.9 / 51.5
-regclk      56.4 / 46.8       35.2 / 29.8
+coreclk     422.9             280.2
+rxclk0-3    92.1              58.6
+regclk      73.8              44.9
 =========== ================= =================
 
 As an example, ``rx0_data`` must arrive at most
 325 ps after the rxclk0 edge at the block's link registers, which is about
-421 ps after the edge at the ``rxclk0`` pin at SS. The written SDC of each
+417 ps after the edge at the ``rxclk0`` pin at SS. The written SDC of each
 mode (``cfr_top_func.sdc``, ``cfr_top_shift.sdc``) names these reference pins
 inside the block, so it applies to the netlist only. A chip that times the
 block from its Liberty model must add the reference latency to the budgets
@@ -203,7 +204,7 @@ Port                     Chain                            Clock      Flops
 ``scan_in/out[4..6]``    chains 1 to 3 of the four        coreclk    6,424
                          partitions in series
 ``scan_in/out[7]``       chain 4 of the four partitions   coreclk    6,420
-``scan_in/out[8]``       the top's own                    coreclk    1,629
+``scan_in/out[8]``       the top's own                    coreclk    1,795
 ``scan_in/out[9]``       the top's own                    regclk     72
 ======================== ================================ ========== ======
 
@@ -219,9 +220,9 @@ Power
 There is one supply pair, VDD and VSS, and the block's supply pins are its M7
 straps. They are 0.544 um wide and run the full height of the core, VSS and
 VDD alternating with a pitch of 10.8 um for each net (first VSS strap at
-x = 2.16 um, first VDD strap at 3.184 um in the current views). Each SRAM
-column has extra full-height straps over the macro, three VDD and three VSS
-straps in all (from 1569b70; the current views have one VSS strap there).
+x = 2.16 um, first VDD strap at 3.184 um in the views of signoff-clean-2).
+Each SRAM column has extra full-height straps over the macro, three VDD and
+three VSS straps in all, 52 full-height straps of each net.
 
 The chip grid must feed every M7 strap from M8 straps that cross the block
 horizontally. The block's IR analysis assumes M8 VDD straps every 21.6 um from
@@ -232,13 +233,13 @@ chip grid moves the drop above the block's share.
 The 3% static drop limit is shared between the levels: 2.0% for the top and
 1.0% for the partition, measured from the block's M7 pins. The chip's own grid
 down to those pins must stay within what is left of the chip's budget. The
-measured drops are 0.46% in the partition (signoff-channel-5) and 1.14% on VDD
-and 1.40% on VSS in the top (top-route-6).
+measured drops are 0.51% in the partition and 1.08% in the top
+(signoff-clean-2).
 
 With the activity of the top's workload (the bench's sustained run,
-``+test=workload``), sign-off reports 131.3 mW at the top, 4.6 mW of it clock
-power (top-route-6), and 21.07 mW for each partition (signoff-channel-5). The
-SRAMs are counted at 1.5 mW each for IR.
+``+test=workload``), sign-off reports 129.2 mW at the top, of which 121.7 mW
+is the SRAMs' model and 4.1 mW clock power, and 20.6 mW for each partition
+(signoff-clean-2). The SRAMs are counted at 1.5 mW each for IR.
 
 Hand-off files
 --------------
@@ -276,17 +277,21 @@ Estimates and open items
   figures are estimates.
 - The SRAM has no layout. The platform provides its abstract only, so the
   block's GDS holds an empty ``fakeram7_64x21`` cell at each of the eight
-  places, and the views check fails on it. The chip team must merge the SRAM's
-  own layout before any chip-level DRC or LVS.
-- The block's Liberty model does not agree with flat timing. On the
-  ``tx{k}`` outputs the model gives 226 to 245 ps more setup slack than flat
-  timing at SS and 97 to 164 ps less hold slack, so at FF it shows hold misses
-  of up to 32.3 ps that flat timing does not have (flat +61.0 ps). ``sysref``,
-  the register port and the link inputs differ by 11 to 116 ps. The
-  partitions' views, from which the block's model is written, give their
-  flops about 120 ps of clock latency where flat timing gives about 200 ps.
-  Until the views check passes, the chip must time the block from the netlist
-  and SPEF, not from its Liberty model.
+  places, which the views check allows with that reason and reports. The chip
+  team must merge the SRAM's own layout before any chip-level DRC or LVS.
+- The block's Liberty model does not agree with flat timing within the views
+  check's 10 ps (signoff-clean-2 views). It is optimistic at every port group
+  but the resets and the link inputs' hold: on the ``tx{k}`` outputs it gives
+  about 30 ps more setup slack than flat timing at SS and 17 ps at FF, and
+  55.7 ps more hold slack at SS and 33.8 ps at FF (flat hold on ``tx*`` is
+  +49.2 ps at FF, so the model's error does not hide a miss here); ``sysref``
+  differs by up to 31.6 ps, the link inputs' setup by 25.4 ps and the register
+  port by 21.8 ps. The hold differences fit the timing model's one clock
+  latency for all flops, the longest, where flat timing has a spread of about
+  60 ps at SS; the setup differences are not explained yet. The chip must time
+  the block from the netlist
+  and SPEF with the written SDC, not from its Liberty model. The LEF and GDS
+  checks of the views pass.
 - The timing models are written in func only, so shift is timed from the
   netlist and the shift SDC.
 - The typical Liberty is compared with the slow one for its arcs only. Flat

@@ -430,8 +430,9 @@ multiplies split over two registers.
 
 The partition's core is sized for 58% final utilization. The RTL was frozen
 at commit 19c4bf0, when it synthesized to 73,959 cells per partition and
-7,387 in the top. It changed once after that, in the top only, to register
-the core reset and the command bus near their loads (ed611b1); the
+7,387 in the top. It changed after that in the top only: the core reset and
+the command bus are registered near their loads (ed611b1, adea459), and the
+command passes a stage loaded every cycle before any decode (aa759b8); the
 partition's RTL is unchanged. Routed in its first outline (88.182 x
 201.42 um, channel-route-2), the partition held 78,876 cells whose area with
 the taps is 9,923 um2, 56.9% of that core. The outline is sized from that
@@ -471,7 +472,8 @@ The partition builds its own coreclk and rxclk trees from SLVT buffers
 platform's default estimate is nearly three times too resistive. The port
 budgets count from the mean clock arrival, so the constraints are read again
 once the tree exists and repair follows. In the routed partition coreclk
-arrives at 181 to 222 ps at SS (41 ps skew) and rxclk at 87 to 95 ps.
+arrives at 187.2 to 224.2 ps at SS (37.0 ps skew) and rxclk at 86.3 to
+96.3 ps (flat timing of signoff-clean-2).
 
 At the top, wires cannot run from one channel to the next across a
 partition, and the tree builder does not know it. Left to itself it fed the
@@ -509,13 +511,19 @@ nets are routed again.
 The partition's views carry its internal clock latency and its clock pin's
 load. They are written from the routed partition with its extraction read
 back and with the clock pins' transition budget from the partition's
-constraints (65 ps coreclk, 25 ps rxclk), so that they agree with flat
-timing (views-flat-1). The top's own clock report checks the budget at every
-partition clock pin.
+constraints (65 ps coreclk, 25 ps rxclk), so that their clock latency and
+pin load agree with flat timing (views-flat-1). The top's own clock report
+checks the budget at every partition clock pin. A view still gives all of a
+partition's flops one clock latency, its longest, so the top's sign-off on
+the views reads setup into a partition up to 89 ps better, and hold out of
+it 11 to 12 ps better, than flat timing (signoff-clean-2, boundary table).
+The block's flat timing in both modes and every corner is the check of those
+paths, and the top's flow keeps 25 ps of extra hold margin at the SRAMs,
+whose inputs come from the partitions.
 
-In the routed top (top-route-6), flat timing puts every coreclk register of
-the block between 342.8 and 402.4 ps at SS, 59.6 ps of skew against
-100 ps, and within 40.3 ps at FF.
+In the routed top of record (signoff-clean-2), flat timing puts every
+coreclk register and SRAM of the block between 386.8 and 449.4 ps at SS,
+62.6 ps of skew against 100 ps, and within 46.3 ps at FF.
 
 Power
 -----
@@ -534,8 +542,11 @@ that crossed each SRAM. So each SRAM column gets extra full-height M7 straps
 over the macro, to three VDD straps and one VSS strap in all (one M8 VSS rail
 crosses every SRAM, while the upper SRAMs lie up to 7 um from a VDD rail), and
 the SRAM grid has M6 straps at a 1.08 um pitch over the macro, joined to every
-M7 strap above. The routed top drops 1.14% on VDD and 1.40% on VSS
-(top-route-3).
+M7 strap above. The routed top dropped 1.14% on VDD and 1.40% on VSS
+(top-route-3). In the locked outline the chip's M8 VSS rails no longer cross
+the upper SRAMs, and with one VSS strap the top dropped 2.67% on VSS
+(signoff-clean-1), so every SRAM column now has three straps of each supply
+(1569b70); the top then drops 1.08% at most (signoff-clean-2).
 The extra straps take 26 to 45 of the roughly 181 M7 tracks of a channel.
 
 Scan

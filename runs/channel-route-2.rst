@@ -45,4 +45,4 @@ Own checks on this database: the scan shift passes every chain (1,117 +
 1,606 + 1,606 + 1,606 + 1,605 flops, 7,540 of 7,540), and the SLVT share is
 20.9% of 78,876 cells.
 
-The picture is ``layout_channel_route.png`` (M4 to M6).
+The picture of this run was ``layout_channel_route.png`` (M4 to M6), since replaced by that of signoff-clean-2.
