@@ -9,133 +9,140 @@ in ASAP7 with OpenROAD-flow-scripts: a channel partition hardened once and
 placed four times, and a top with the register bridge, SYSREF alignment,
 registers and eight pulse SRAMs.
 
-![Routed top in the locked outline: four partitions, SRAM channels, south strip and keep-out (signoff-clean-1, M2 to M4)](runs/layout_top_route.png)
+![Routed top of record: four partitions, SRAM channels, south strip and keep-out (signoff-clean-2, M2 to M4)](runs/layout_top_route.png)
 
-**Status: not signed off in the locked outline.** The outline joined the
-locked limits at RTL freeze (partition die at most 17,600 um2, block at most
-94,900 um2 and 2.1 to 2.3:1). The earlier databases that passed sign-off
-(signoff-channel-5, top-route-6) lie in the old outline, which these goals
-reject. The first clean `make signoff` (commit 7469662, `runs/signoff-clean-1.rst`,
-2 h 54 min) meets the outline goals at both levels and fails sign-off on:
+**Release 1.0.** The design, constraints and flow of commit aa759b8 were
+built and signed off in one clean `make signoff` (signoff-clean-2,
+`runs/signoff-clean-2.rst`, 3 h 10 min on 8 threads):
 
-- the partition's clock ports without a driving cell (sdc); restored in 8af1aae,
-- top setup -17.2 ps at SS on 26 column copies of the register command bus;
-  their address decode left the load enable in adea459, which was not enough
-  (-44.0 ps in top-route-8: the bridge stands in the channel east of u_ch0,
-  and one core cycle carries each command across the strip),
-- top VSS drop 2.67% at an SRAM against 2.0%; three VSS straps per SRAM
-  column in 1569b70,
-- two top pins over the 320 ps slew limit after the ECO's last route (not fixed),
-- and levels, which follows the partition.
+    SIGNOFF PASS cfr_channel: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cfr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
-Of the own checks on those databases, flat timing of the block also misses
-hold at FF by 9.7 ps, on a partition's pulse memory read into an SRAM, where
-sign-off on the partition views reads hold as met (not fixed). The rest pass:
-reset, scan shift, SLVT share, outline, the partition's flat timing and clock
-report, and the Gray buses.
+`signoff run --release` on the same databases, from the project's checkout
+with its locked limits and recorded figures, passed at both levels:
 
-The fixes after 7469662 have not been through a whole `make signoff` yet;
-each miss stands in `signoff/pending`. Everything else passes in that run:
-setup and hold at both levels' other endpoints, DRC, LVS, clocks, equivalence,
-crossings, the bench on RTL and netlists, coverage and mutants.
+    SIGNOFF PASS cfr_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-**RTL freeze: commit 19c4bf0**, with one later change in the top only, for
-its two limiting paths: the core reset through copy registers of equal depth
-and the command bus copied per channel column (ed611b1, adea459). The
-partition's RTL is unchanged since the freeze.
+The outline goals are met at both levels. Of the own checks on those
+databases, all but one pass: the block's flat timing in func and shift at
+SS, TT and FF, the Gray buses, the clock reports, the outline, scan shift,
+SLVT share, the four-state reset and the link-skew record. The views check
+fails: its LEF and GDS checks pass, but the block's Liberty model is
+optimistic against flat timing by up to 56.3 ps (tx hold at SS) against its
+10 ps tolerance, so the chip must time the block from its netlist, SPEF and
+written SDC (Open items). In the run itself the views check first stopped on
+a line of the constraints that its script did not take, and `make signoff`
+ended with an error; the script was corrected (7caefa2) and the check run
+again on the same views (`runs/signoff-clean-2.rst`).
+
+Release 1.0 is the commit that adds this paragraph. After aa759b8 it
+changes only the views check's script, documents and run records, so its
+design, constraints and flow files are those that signoff-clean-2 built.
+
+Open: the views check (above); `signoff/pending` is empty. Weaknesses found and not removed are
+listed under Open items below: the partition views model one clock latency,
+so sign-off of the top on them is optimistic on some boundary paths, which
+flat timing covers, and the figures that rest on the SRAM's typical-only
+view or abstract are estimates.
+
+**RTL freeze: commit 19c4bf0**, with later changes in the top only, each for
+a limiting path: the core reset through copy registers of equal depth and
+the command bus copied per channel column (ed611b1, adea459), and a command
+stage loaded every cycle ahead of any decode (aa759b8). The partition's RTL
+is unchanged since the freeze.
 
 | Level | Die (um) | Core (um) | Area (um2) | Cells (synthesis / routed) |
 |---|---|---|---|---|
-| Partition | 92.016 x 189.54 (1:2.06) | 90.936 x 188.46 | 17,440.7 | 73,959 / 78,893, 57.86% of the core |
-| Block | 455.152 x 206.82 (2.20:1) | 454.288 x 205.74 | 94,134.5 | top 7,820 / 12,201; 291,767 in all |
+| Partition | 92.016 x 189.54 (1:2.06) | 90.936 x 188.46 | 17,440.7 | 73,959 / 78,948, 57.87% of the core |
+| Block | 455.152 x 206.82 (2.20:1) | 454.248 x 205.74 | 94,134.5 | top 7,671 / 12,788; 291,631 in all |
 
 ## Targets and results
 
-Figures come from signoff-clean-1 (commit 7469662), the first clean
-`make signoff`, unless the row names another run. The own checks were run on
-its databases afterwards with the scripts of 1569b70.
+Figures come from signoff-clean-2 (commit aa759b8), the clean `make signoff`
+of record, and from the own checks that it ran on its databases, unless the
+row names another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload` |
-| Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run |
-| Links apart at alignment | up to 6 rxclk cycles | 0 to 6, 258 alignments in 6 runs, all sample-aligned | `doc/link_skew.rst` (RTL) |
-| Partition sign-off | SIGNOFF PASS | FAIL on sdc only (25 passed) | signoff-clean-1 |
-| Top sign-off | SIGNOFF PASS | FAIL on slack, electrical, ir, levels (24 passed) | signoff-clean-1 |
-| Partition setup, SS, 5% OCV | at least 0 | +10.0 ps (func), +285.7 ps (shift) | signoff-clean-1 |
-| Partition hold, FF | at least 0 | +9.1 ps | signoff-clean-1 |
-| Top setup, SS, 5% OCV | at least 0 | **-17.2 ps** (func, 26 endpoints), +193.2 ps (shift) | signoff-clean-1 |
-| Top hold, FF | at least 0 | +4.7 ps | signoff-clean-1 |
-| Flat setup and hold across the block | at least 0 | func -17.2 ps at SS, **hold -9.7 ps at FF**; shift +193.2 ps | flat_timing.sh, signoff-clean-1 |
-| Top signal slew | 320 ps | **2 pins over** (360.2, 345.1 ps) | signoff-clean-1 |
-| Clock slew at the registers, TT | 60 ps | 25.5 ps partition, 33.9 ps top | signoff-clean-1 |
-| Partition clock-pin budget | 65 ps coreclk, 25 ps rxclk at SS | 22.2 to 23.1 ps, 23.8 to 23.9 ps | clock_report.tcl, top-route-7 |
-| DRC, LVS | clean | clean at both levels | signoff-clean-1 |
-| Partition die area | at most 17,600 um2 | 17,440.7 um2 | signoff-clean-1 |
-| Block die area, aspect ratio | at most 94,900 um2, 2.1 to 2.3 | 94,134.5 um2, 2.20:1 | signoff-clean-1 |
-| Partition utilization | 58% | 57.86% | signoff-clean-1 |
-| Channel between partitions | at most 12 um | 11.664 um (all three) | measure_outline.py, top-route-7 |
-| Skew, coreclk across the block | 100 ps | 58.6 ps at SS, 44.6 ps at FF | clock_report.tcl, top-route-7 |
-| Insertion delay | 350 ps rxclk, 595 ps coreclk | 97.0 ps, 448.5 ps | clock_report.tcl, top-route-7 |
-| Gray pointer buses (8) | 600 ps, spread 150 ps | 129.2 ps, 23.3 ps (SS) | `doc/gray_buses.rst`, signoff-clean-1 |
-| Static IR drop | 3% (2.0% top, 1.0% partition) | partition 0.51%; top **2.67% VSS** | signoff-clean-1 |
-| Power, top's workload | reported | 128.9 mW (top), partitions 20.6 mW each | signoff-clean-1 |
-| SLVT share | at most 25% of cells | 21.2% partition, 9.1% top | vt_share.py, signoff-clean-1 |
-| Coverage | 90% of lines and branches | 100%, 100% | signoff-clean-1 |
-| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-clean-1 |
+| Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload`, signoff-clean-2 |
+| Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run, signoff-clean-2 |
+| Links apart at alignment | up to 6 rxclk cycles | 0 to 6, 273 alignments in 6 runs, all sample-aligned, latency 53 in every channel | `doc/link_skew.rst` (RTL), signoff-clean-2 |
+| Partition sign-off | SIGNOFF PASS | PASS (26 passed) | signoff-clean-2 |
+| Top sign-off | SIGNOFF PASS | PASS (28 passed) | signoff-clean-2 |
+| Release bars | `signoff run --release` PASS | PASS at both levels (28 and 30 passed) | signoff-clean-2 databases |
+| Partition setup, SS, 5% OCV | at least 0 | +22.3 ps (func), +287.7 ps (shift) | signoff-clean-2 |
+| Partition hold, FF | at least 0 | +9.0 ps | signoff-clean-2 |
+| Top setup, SS, 5% OCV | at least 0 | +130.1 ps (func), +148.4 ps (shift) | signoff-clean-2 |
+| Top hold, FF | at least 0 | +9.9 ps | signoff-clean-2 |
+| Flat setup and hold across the block | at least 0 | func setup +22.3 ps (SS), hold +9.0 ps (FF); shift setup +148.4 ps; every corner passes | flat_timing.sh, signoff-clean-2 |
+| Signal slew | 320 ps | no pin over, both levels | signoff-clean-2 |
+| Clock slew at the registers, TT | 60 ps | 25.6 ps partition, 32.5 ps top | signoff-clean-2 |
+| Partition clock-pin budget | 65 ps coreclk, 25 ps rxclk at SS | 22.4 to 23.1 ps, 23.8 to 23.9 ps | clock_report.tcl, signoff-clean-2 |
+| DRC, LVS | clean | clean at both levels | signoff-clean-2 |
+| Partition die area | at most 17,600 um2 | 17,440.7 um2 | signoff-clean-2 |
+| Block die area, aspect ratio | at most 94,900 um2, 2.1 to 2.3 | 94,134.5 um2, 2.20:1 | signoff-clean-2 |
+| Partition utilization | 58% | 57.87% | signoff-clean-2 |
+| Channel between partitions | at most 12 um | 11.664 um (all three) | measure_outline.py, signoff-clean-2 |
+| Skew, coreclk in a partition | 80 ps | 37.1 ps at SS | clock_report.tcl, signoff-clean-2 |
+| Skew, coreclk across the block | 100 ps | 62.6 ps at SS, 46.3 ps at FF | clock_report.tcl, signoff-clean-2 |
+| Insertion delay | 350 ps rxclk, 595 ps coreclk | 97.0 ps, 449.4 ps | clock_report.tcl, signoff-clean-2 |
+| Gray pointer buses (8) | 600 ps, spread 150 ps | 129.7 ps, 25.2 ps (SS) | `doc/gray_buses.rst`, signoff-clean-2 |
+| Static IR drop | 3% (2.0% top, 1.0% partition) | top 1.08%, partition 0.51% | signoff-clean-2 |
+| Power, top's workload | reported | 129.2 mW (top, 121.7 mW of it the SRAMs' model), partitions 20.6 mW each | signoff-clean-2 |
+| SLVT share | at most 25% of cells | 21.0% partition, 12.3% top | vt_share.py, signoff-clean-2 |
+| Coverage | 90% of lines and branches | 100%, 100% | signoff-clean-2 |
+| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-clean-2 |
+| Hand-off views agree with flat timing | views check, 10 ps | **FAIL**: Liberty model optimistic by up to 56.3 ps (tx hold, SS), 33.8 ps at FF; LEF and GDS checks pass | `make views-check` (script of 7caefa2), signoff-clean-2 views |
 
 ## Open items
 
-Each sign-off miss is listed in `signoff/pending`.
+`signoff/pending` is empty: nothing that sign-off judges is open. The own
+views check fails, and weaknesses found are left in place:
 
-- Top setup on the register command bus: the bridge's command registers are
-  placed in a channel at the block's west end, and every command path to the
-  far columns crosses the strip in one core cycle (-44.0 ps, top-route-8).
-  The bridge must be held in the strip's centre or the command must take a
-  register stage per column ahead of any decode; neither is done.
-- The other fixes made after signoff-clean-1 (driving cell on the
-  partition's clock ports, VSS straps over the SRAMs) need one more clean
-  `make signoff`.
-- Flat hold at FF -9.7 ps on a partition's pulse memory read into an SRAM
-  (`flat_hold` in `signoff/pending`).
-- Two top pins exceed the slew limit after the ECO's last route. The ECO's
-  repair holds its 20% margin on its own extraction, and the final route
-  makes these two nets longer (an INVx1 into a partition pin over 80 um, a
-  channel split buffer's input on a 150 um net).
-- The views check (`make views-check`) has not yet passed on views of a top
-  built on the corrected partition views; on the views of top-route-6 it
-  failed by up to 245 ps at the block's ports (the partition views then
-  lacked their parasitics, views-flat-1).
-- Boundary slack on the views against flat timing differs by more than 10 ps
-  on rx (the top's link budgets have no rxclk register to count from on the
-  views), align and cfg (setup about 86 ps better on the views, cause not
-  found) and scan (no scan arcs in the func views) (views-flat-1).
+- The views check (`make views-check`) fails on the block's Liberty model:
+  against flat timing it is optimistic by up to 56.3 ps at SS and 33.8 ps at
+  FF (tx hold), 31.6 ps on sysref, 25.4 ps on the link inputs' setup and
+  21.8 ps on the register port, against a 10 ps tolerance
+  (`runs/signoff-clean-2.rst`). The hold differences fit the model's single
+  clock latency; the setup differences are not explained yet. Flat timing
+  passes at every port, so no miss is hidden, but the Liberty model is not a
+  sign-off view: the chip must time the block from the netlist, SPEF and
+  written SDC (`doc/integration.rst`).
 
-Seen and left alone:
-
-- The partition views were written without the extraction read back until
-  8972ff4, so every top built before it timed the partitions with ideal
-  wires (views-flat-1). The earlier sign-off results of the top rest on those
-  views.
+- The partition's timing views give all of a partition's flops one clock
+  latency, the longest (198.8 ps at SS against 169.7 to about 220 ps in flat
+  timing). The top's sign-off on the views therefore reads setup into a
+  partition better than flat timing (cfg +39.8 ps, align +88.5 ps) and hold
+  out of it better (pm +11.4 ps, tx +12.2 ps at FF), and the rx budgets
+  count from a different reference (signoff-clean-2, boundary table). The
+  block's flat timing is the check of those paths and passes; the top's
+  flow keeps 25 ps of extra hold margin at the SRAMs for the pm paths.
+- The pulse SRAM has only a typical timing view and an abstract: its timing
+  at SS and FF is the typical view derated by 10%, its power is the model's,
+  and its cell is empty in the block's GDS.
 - The platform's SRAM model (`fakeram7_64x21.v`) ORs each write into the old
   word. Sign-off's bench uses its own model; `link_skew.py` compiles a copy
   with a plain write; the reset check and the scan shift use the model as
   shipped, which neither of them writes.
-- The SRAM's cell is empty in the block's GDS: the platform ships only its
-  abstract and timing model.
-- The tree's inner pins at TT see up to 87.4 ps at the input of a BUFx2 clock
-  balance buffer (top-route-7); sign-off judges clock slew only at register
-  pins.
-- A change ahead of the top's ECO reshuffles every route after it, so the
-  ECO's outcome is not stable against small changes upstream (top-route-5).
+- The tree's inner pins at TT see up to 82.6 ps (partition) and 77.2 ps
+  (top, at a BUFx2 clock balance buffer); sign-off judges clock slew only at
+  register pins, where it is 25.6 and 32.5 ps.
+- Each ECO round routes every signal net again, so the route after the last
+  round is judged only by sign-off; it found nothing in signoff-clean-2, and
+  in signoff-clean-1 it found two slews (the margin was then 20%).
+- The flow's own `make lvs` is not used (it fails as installed); sign-off's
+  LVS traces the GDS's metal and vias to the cells' pins.
+- The link-skew record runs on RTL only, as `doc/link_skew.rst` states; its
+  three-seed alignment set was not run on the final netlists.
 
 Mutant survivors: the partition's 1, 24 and 99 and the top's two (the
 inverted `part_low_11[3]` of `cfr_final_clip.v` line 46, and the inverted
 `!rst_n` of `cfr_generator.v` line 31, drawn as 100 at 19c4bf0 and as 101 in
-signoff-clean-1) are proved equivalent at the ports with SymbiYosys
-(`formal/mutants/run_checks.sh`, ten jobs, four of which must fail and do).
-The proofs were not run again on the RTL of ed611b1 and adea459, which
-changes neither mutated line.
+signoff-clean-1 and signoff-clean-2) are proved equivalent at the ports with
+SymbiYosys (`formal/mutants/run_checks.sh`, ten jobs, four of which must fail
+and do). The proofs were not run again on the RTL of ed611b1, adea459 and
+aa759b8, which changes neither mutated line.
 
 ## Tools
 
