@@ -69,7 +69,10 @@ include flow/review_ngen4.mk
 # Hand-off views of both levels: GDS, LEF, Liberty at three corners, netlist,
 # SPEF and each mode's SDC
 VIEWS_DIR = $(CURDIR)/build/views
-TOP_MACRO_LIBS = $(CHANNEL_VIEWS)/cfr_channel_CORNER.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x21.lib
+SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x21.lib
+TOP_MACRO_LIBS = $(CHANNEL_VIEWS)/cfr_channel_CORNER.lib $(SRAM_LIB)
+TOP_MODELS = VIEW_MODEL_LATE=$(VIEWS_DIR)/cfr_channel/cfr_channel_CORNER.lib \
+  VIEW_MODEL_EARLY=$(VIEWS_DIR)/cfr_channel/cfr_channel_CORNER_early.lib VIEW_MODEL_CELLS=cfr_channel
 
 views: views-build
 	$(MAKE) views-check
@@ -78,15 +81,40 @@ views: views-build
 views-build: top-final
 	$(MAKE) views-only
 
+# The models with the level's derates in every arc: a late library, and an
+# early one for hold (flow/model_timing.tcl, scripts/derate_model.py). The
+# libraries of write_timing_model and the figures go to nominal/. Arguments:
+# level, database, SDC, macro libraries of the views session, macro libraries
+# for the derated figures, and the partition models that carry their own derates.
+model_timing = VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_OUT=$(VIEWS_DIR)/$(1) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/model_timing.tcl
+
+define derate_views
+	mkdir -p $(VIEWS_DIR)/$(1)/nominal
+	for corner in slow typical fast; do \
+	  work=$(VIEWS_DIR)/$(1)/nominal/$(1)_$$corner; \
+	  mv $(VIEWS_DIR)/$(1)/$(1)_$$corner.lib $$work.lib && \
+	  VIEW_CORNER=$$corner VIEW_MEASURE=nominal VIEW_FIGURES=$${work}_nominal.txt VIEW_MACRO_LIBS="$(4)" \
+	    $(call model_timing,$(1),$(2),$(3)) > $${work}_nominal.log 2>&1 && \
+	  VIEW_CORNER=$$corner VIEW_MEASURE=derated VIEW_FIGURES=$${work}_derated.txt VIEW_MACRO_LIBS="$(5)" $(6) \
+	    $(call model_timing,$(1),$(2),$(3)) > $${work}_derated.log 2>&1 && \
+	  $(PYTHON) scripts/derate_model.py --model $$work.lib --figures $${work}_nominal.txt $${work}_derated.txt \
+	    --late $(VIEWS_DIR)/$(1)/$(1)_$$corner.lib --early $(VIEWS_DIR)/$(1)/$(1)_$${corner}_early.lib \
+	    || { tail -5 $${work}_nominal.log $${work}_derated.log; exit 1; }; \
+	done
+endef
+
 .PHONY: views-only
 views-only:
 	mkdir -p $(VIEWS_DIR)/cfr_channel $(VIEWS_DIR)/cfr_top
 	cp $(CHANNEL_RESULTS)/6_final.gds $(VIEWS_DIR)/cfr_channel/cfr_channel.gds
 	cp $(CHANNEL_RESULTS)/6_final.v $(VIEWS_DIR)/cfr_channel/cfr_channel.v
 	$(call write_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,routed,$(VIEWS_DIR)/cfr_channel,)
+	$(call derate_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,,,)
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_DIR)/cfr_top/cfr_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS_DIR)/cfr_top/cfr_top.v
 	$(call write_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,routed,$(VIEWS_DIR)/cfr_top,$(TOP_MACRO_LIBS))
+	$(call derate_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,$(TOP_MACRO_LIBS),$(SRAM_LIB),$(TOP_MODELS))
 	for level in cfr_channel cfr_top; do \
 	  if [ $$level = cfr_top ]; then odb=$(TOP_RESULTS)/6_final.odb; libs="$(TOP_MACRO_LIBS)"; \
 	  else odb=$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb; libs=; fi; \
@@ -98,7 +126,9 @@ views-only:
 	  done; \
 	done
 	for level in cfr_channel cfr_top; do \
-	  for view in $$level.gds $$level.v $$level.lef $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib $$level.spef $${level}_func.sdc $${level}_shift.sdc; do \
+	  for view in $$level.gds $$level.v $$level.lef $$level.spef $${level}_func.sdc $${level}_shift.sdc \
+	    $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib \
+	    $${level}_slow_early.lib $${level}_typical_early.lib $${level}_fast_early.lib; do \
 	    test -s $(VIEWS_DIR)/$$level/$$view || { echo "views: $$level/$$view missing"; exit 1; }; \
 	  done; \
 	done

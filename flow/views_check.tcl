@@ -21,7 +21,9 @@ if { $side eq "flat" } {
   }
   # The SDC derates the SRAM by its library cell, so the cell must exist here too
   read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
-  read_liberty $::env(VIEWS_LIBERTY)
+  # Late model for setup, early model for hold
+  read_liberty -max $::env(VIEWS_LIBERTY)
+  read_liberty -min $::env(VIEWS_EARLY_LIBERTY)
   read_verilog $::env(VIEWS_WRAPPER)
   link_design cfr_top_wrapper
 
@@ -30,10 +32,10 @@ if { $side eq "flat" } {
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
 
-  # The arcs were written under the block's own 5% derates, so they are not derated again
+  # The arcs carry the block's own derates, so they are not derated again
   set model [get_lib_cells -quiet */cfr_top]
-  if { [llength $model] != 1 } {
-    error "views_check.tcl: no cfr_top cell in $::env(VIEWS_LIBERTY)"
+  if { [llength $model] != 2 } {
+    error "views_check.tcl: expected a late and an early cfr_top, found [llength $model]"
   }
   set_timing_derate -early 1.0 -cell_delay $model
   set_timing_derate -late 1.0 -cell_delay $model

@@ -123,18 +123,19 @@ def liberty_arcs(path):
 def check_liberty(args, checks):
     print("liberty arcs")
     for level in LEVELS:
-        paths = [view(args, level, f"_{corner}.lib") for corner in CORNERS]
+        libraries = [(corner, view(args, level, f"_{corner}.lib")) for corner in CORNERS]
+        libraries += [(corner + " early", view(args, level, f"_{corner}_early.lib")) for corner in CORNERS]
         netlist = view(args, level, ".v")
-        if not readable(checks, netlist, *paths):
+        if not readable(checks, netlist, *[path for _, path in libraries]):
             continue
         ports = netlist_ports(netlist)[0]
-        per_corner = {corner: liberty_arcs(path) for corner, path in zip(CORNERS, paths)}
+        per_corner = {corner: liberty_arcs(path) for corner, path in libraries}
         for corner, arcs in per_corner.items():
             missing = [name for name in ports if name not in arcs]
             checks.expect(not missing, f"{level} {corner}: {len(arcs)} pins, every netlist port among them"
                           + (": missing " + ", ".join(missing[:6]) if missing else ""))
         reference = per_corner["slow"]
-        for corner in ("typical", "fast"):
+        for corner in [name for name, _ in libraries if name != "slow"]:
             differ = sorted(name for name in set(reference) | set(per_corner[corner])
                             if reference.get(name) != per_corner[corner].get(name))
             count = sum(len(arcs) for arcs in per_corner[corner].values())
@@ -252,7 +253,8 @@ def check_timing(args, checks):
     print(f"timing model against flat timing, func, tolerance {args.tolerance:g} ps")
     top_netlist = view(args, "cfr_top", ".v")
     inputs = [top_netlist, view(args, "cfr_top", ".spef"), view(args, "cfr_channel", ".v"),
-              view(args, "cfr_channel", ".spef")] + [view(args, "cfr_top", f"_{corner}.lib") for corner in args.corners]
+              view(args, "cfr_channel", ".spef")] + [view(args, "cfr_top", f"_{corner}{kind}.lib")
+                                                     for corner in args.corners for kind in ("", "_early")]
     sdc = os.path.join(ROOT, "flow", "constraints", "cfr_top.sdc")
     channel_sdc = os.path.join(ROOT, "flow", "constraints", "cfr_channel.sdc")
     scripts = [os.path.join(ROOT, "flow", name) for name in ("views_check.tcl", "flat_design.tcl")]
@@ -277,9 +279,11 @@ def check_timing(args, checks):
     }
     for corner in args.corners:
         liberty = view(args, "cfr_top", f"_{corner}.lib")
+        early = view(args, "cfr_top", f"_{corner}_early.lib")
         sessions = {
-            "model": ({"VIEWS_LIBERTY": liberty, "VIEWS_WRAPPER": wrapper, "VIEWS_SDC": model_sdc},
-                      fingerprint([liberty, model_sdc, wrapper] + scripts[:1])),
+            "model": ({"VIEWS_LIBERTY": liberty, "VIEWS_EARLY_LIBERTY": early, "VIEWS_WRAPPER": wrapper,
+                       "VIEWS_SDC": model_sdc},
+                      fingerprint([liberty, early, model_sdc, wrapper] + scripts[:1])),
             "flat": (dict(flat_environment, FLAT_CORNER=corner),
                      fingerprint(inputs[:4] + [sdc, channel_sdc] + scripts)),
         }
@@ -537,7 +541,8 @@ def main():
     parser.add_argument("--only", default="liberty,timing,pins,layout")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--threads", type=int, default=4)
-    # The model's arcs are scalars taken without the SDC's driving cells, which
+    # The model's constraints are scalars, taken at one input transition, and
+    # the wire inside to each pin is lumped into the pin's capacitance, which
     # moves a port by a few ps against flat timing. A model that is wrong by more
     # than 10 ps, 40% of the setup uncertainty, is not a usable view.
     parser.add_argument("--tolerance", type=float, default=10.0, help="ps")
