@@ -255,12 +255,37 @@ File (in ``build/views/LEVEL``)           Contents
 ========================================= ==========================================
 ``LEVEL.gds``                             layout, partitions merged into the block
 ``LEVEL.lef``                             abstract with pins and blockages
-``LEVEL_slow.lib``, ``_typical``,         timing model at SS, TT and FF, func mode
+``LEVEL_slow.lib``, ``_typical``,         late timing model at SS, TT and FF, func
+``_fast``                                 mode
+``LEVEL_slow_early.lib``, ``_typical``,   early timing model of each corner, for hold
 ``_fast``
+``nominal/``                              the models as ``write_timing_model`` wrote
+                                          them, and the figures that replaced their
+                                          values
 ``LEVEL.v``                               routed netlist
 ``LEVEL.spef``                            extracted parasitics
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   each mode's constraints, written flat
 ========================================= ==========================================
+
+The timing models carry the block's own derates in every arc (5% on cells
+and wires, 10% on the SRAM), so the chip must not derate the ``cfr_top`` cell
+again. Each corner has a late and an early library with the same pins and
+arcs. They differ in the clock-to-output delays only, which are the latest in
+the late library and the earliest in the early one. In OpenSTA, for example,
+they are read as ``read_liberty -max cfr_top_slow.lib`` and
+``read_liberty -min cfr_top_slow_early.lib``. The setup and hold constraints
+of the inputs were taken under the BUFx2 input transition of the block's
+constraints, without that driver's own delay, which the chip's timing adds
+into the pin's capacitance.
+
+``write_timing_model`` leaves the derates out and writes one clock-to-output
+delay for both analyses, the latest, so its libraries are not handed off as
+they are. ``flow/model_timing.tcl`` measures every arc of a model from the
+level's database, once without derates and once with them, and
+``scripts/derate_model.py`` checks the first set against the written model
+and puts the second into the two libraries. The block's figures are measured
+on the partition's late and early libraries. The figures and the models as
+written are kept in ``nominal/``.
 
 The views check (``scripts/check_views.py``) holds the views to the databases
 they came from. It compares the block's Liberty model with flat timing of the
@@ -279,19 +304,14 @@ Estimates and open items
   block's GDS holds an empty ``fakeram7_64x21`` cell at each of the eight
   places, which the views check allows with that reason and reports. The chip
   team must merge the SRAM's own layout before any chip-level DRC or LVS.
-- The block's Liberty model does not agree with flat timing within the views
-  check's 10 ps (signoff-clean-2 views). It is optimistic at every port group
-  but the resets and the link inputs' hold: on the ``tx{k}`` outputs it gives
-  about 30 ps more setup slack than flat timing at SS and 17 ps at FF, and
-  55.7 ps more hold slack at SS and 33.8 ps at FF (flat hold on ``tx*`` is
-  +49.2 ps at FF, so the model's error does not hide a miss here); ``sysref``
-  differs by up to 31.6 ps, the link inputs' setup by 25.4 ps and the register
-  port by 21.8 ps. The hold differences fit the timing model's one clock
-  latency for all flops, the longest, where flat timing has a spread of about
-  60 ps at SS; the setup differences are not explained yet. The chip must time
-  the block from the netlist
-  and SPEF with the written SDC, not from its Liberty model. The LEF and GDS
-  checks of the views pass.
+- The block's timing models agree with flat timing within 8.4 ps at every
+  port group in func at SS and FF (views of signoff-clean-2 rewritten at commit
+  31bb7f0, ``runs/views-derate-1.rst``). A clock-to-output table is exact at
+  the constraints' 5 fF load. At other loads it keeps the slope of the table
+  that ``write_timing_model`` wrote, which lumps the wire inside to the pin into
+  the pin's capacitance (up to 16.5 ps of delay on ``scan_out[7]`` at that
+  load). Input constraints are scalars, so a driver much weaker than a BUFx2
+  makes them optimistic.
 - The timing models are written in func only, so shift is timed from the
   netlist and the shift SDC.
 - The typical Liberty is compared with the slow one for its arcs only. Flat

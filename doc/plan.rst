@@ -513,13 +513,18 @@ load. They are written from the routed partition with its extraction read
 back and with the clock pins' transition budget from the partition's
 constraints (65 ps coreclk, 25 ps rxclk), so that their clock latency and
 pin load agree with flat timing (views-flat-1). The top's own clock report
-checks the budget at every partition clock pin. A view still gives all of a
-partition's flops one clock latency, its longest, so the top's sign-off on
-the views reads setup into a partition up to 89 ps better, and hold out of
-it 11 to 12 ps better, than flat timing (signoff-clean-2, boundary table).
+checks the budget at every partition clock pin. A view as
+``write_timing_model`` writes it still has one clock-to-output delay for
+both analyses, the latest, and constraints that the top's derates do not
+reach, so the top's sign-off on the views reads setup into a partition up
+to 89 ps better, and hold out of it 11 to 12 ps better, than flat timing
+(signoff-clean-2, boundary table).
 The block's flat timing in both modes and every corner is the check of those
 paths, and the top's flow keeps 25 ps of extra hold margin at the SRAMs,
-whose inputs come from the partitions.
+whose inputs come from the partitions. The hand-off models of both levels
+carry the derates in every arc and have an early library for hold
+(views-derate-1). The flow's own views stay as written, because the top's
+constraints derate them.
 
 In the routed top of record (signoff-clean-2), flat timing puts every
 coreclk register and SRAM of the block between 386.8 and 449.4 ps at SS,

@@ -24,27 +24,31 @@ with its locked limits and recorded figures, passed at both levels:
     SIGNOFF PASS cfr_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
     SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-The outline goals are met at both levels. Of the own checks on those
-databases, all but one pass: the block's flat timing in func and shift at
-SS, TT and FF, the Gray buses, the clock reports, the outline, scan shift,
-SLVT share, the four-state reset and the link-skew record. The views check
-fails: its LEF and GDS checks pass, but the block's Liberty model is
-optimistic against flat timing by up to 56.3 ps (tx hold at SS) against its
-10 ps tolerance, so the chip must time the block from its netlist, SPEF and
-written SDC (Open items). In the run itself the views check first stopped on
-a line of the constraints that its script did not take, and `make signoff`
-ended with an error; the script was corrected (7caefa2) and the check run
-again on the same views (`runs/signoff-clean-2.rst`).
+The outline goals are met at both levels, and every own check passes on
+those databases: the block's flat timing in func and shift at SS, TT and FF,
+the Gray buses, the clock reports, the outline, scan shift, SLVT share, the
+four-state reset, the link-skew record and the views check. The views check
+failed in signoff-clean-2 on the block's Liberty model. `write_timing_model`
+leaves the derates out and writes one clock-to-output delay, the latest, for
+both analyses. Commit 31bb7f0 rewrites every model arc from measured figures
+into a late and an early library per corner. With the views written again
+from signoff-clean-2's databases in a clean clone of 31bb7f0, the check
+passes, the model within 8.4 ps of flat timing at every port group
+(`runs/views-derate-1.rst`). In signoff-clean-2 itself the views check first
+stopped on a line of the constraints that its script did not take, and
+`make signoff` ended with an error; 7caefa2 corrected the script.
 
 Release 1.0 is the commit that adds this paragraph. After aa759b8 it
-changes only the views check's script, documents and run records, so its
-design, constraints and flow files are those that signoff-clean-2 built.
+changes the hand-off views' timing models (31bb7f0), the views check, the
+documents and the run records. The design, the constraints, `flow/views.tcl`
+and the flow to GDS are those that signoff-clean-2 built.
 
-Open: the views check (above); `signoff/pending` is empty. Weaknesses found and not removed are
-listed under Open items below: the partition views model one clock latency,
-so sign-off of the top on them is optimistic on some boundary paths, which
-flat timing covers, and the figures that rest on the SRAM's typical-only
-view or abstract are estimates.
+Open: nothing that sign-off or the own checks judge; `signoff/pending` is
+empty. Weaknesses found and not removed are listed under Open items below:
+the partition views that the top's flow and sign-off read keep one
+clock-to-output delay and constraints without derates, so sign-off of the top on
+them is optimistic on some boundary paths, which flat timing covers, and the
+figures that rest on the SRAM's typical-only view or abstract are estimates.
 
 **RTL freeze: commit 19c4bf0**, with later changes in the top only, each for
 a limiting path: the core reset through copy registers of equal depth and
@@ -93,31 +97,28 @@ row names another run.
 | SLVT share | at most 25% of cells | 21.0% partition, 12.3% top | vt_share.py, signoff-clean-2 |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff-clean-2 |
 | Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-clean-2 |
-| Hand-off views agree with flat timing | views check, 10 ps | **FAIL**: Liberty model optimistic by up to 56.3 ps (tx hold, SS), 33.8 ps at FF; LEF and GDS checks pass | `make views-check` (script of 7caefa2), signoff-clean-2 views |
+| Hand-off views agree with flat timing | views check, 10 ps | PASS: the block's late and early models within 8.4 ps at every port group, SS and FF; LEF and GDS checks pass | `make views-only views-check` at 31bb7f0 on signoff-clean-2's databases (views-derate-1) |
 
 ## Open items
 
-`signoff/pending` is empty: nothing that sign-off judges is open. The own
-views check fails, and weaknesses found are left in place:
+`signoff/pending` is empty: nothing that sign-off judges is open, and the
+own checks pass. Weaknesses found are left in place:
 
-- The views check (`make views-check`) fails on the block's Liberty model:
-  against flat timing it is optimistic by up to 56.3 ps at SS and 33.8 ps at
-  FF (tx hold), 31.6 ps on sysref, 25.4 ps on the link inputs' setup and
-  21.8 ps on the register port, against a 10 ps tolerance
-  (`runs/signoff-clean-2.rst`). The hold differences fit the model's single
-  clock latency; the setup differences are not explained yet. Flat timing
-  passes at every port, so no miss is hidden, but the Liberty model is not a
-  sign-off view: the chip must time the block from the netlist, SPEF and
-  written SDC (`doc/integration.rst`).
-
-- The partition's timing views give all of a partition's flops one clock
-  latency, the longest (198.8 ps at SS against 169.7 to about 220 ps in flat
-  timing). The top's sign-off on the views therefore reads setup into a
-  partition better than flat timing (cfg +39.8 ps, align +88.5 ps) and hold
-  out of it better (pm +11.4 ps, tx +12.2 ps at FF), and the rx budgets
-  count from a different reference (signoff-clean-2, boundary table). The
-  block's flat timing is the check of those paths and passes; the top's
-  flow keeps 25 ps of extra hold margin at the SRAMs for the pm paths.
+- The partition's timing views that the top's flow and sign-off read are
+  written by `write_timing_model` as they are: one clock-to-output delay for
+  both analyses, the latest, and constraints that the top's derates do not
+  reach. The top's sign-off on them therefore reads setup into a partition
+  better than flat timing (cfg +39.8 ps, align +88.5 ps) and hold out of it
+  better (pm +11.4 ps, tx +12.2 ps at FF), and the rx budgets count from a
+  different reference (signoff-clean-2, boundary table). The block's flat
+  timing is the check of those paths and passes; the top's flow keeps 25 ps
+  of extra hold margin at the SRAMs for the pm paths. The hand-off models are
+  corrected (views-derate-1); the flow's were left as signed off.
+- The hand-off models' input constraints are scalars taken under a BUFx2
+  input transition, and a clock-to-output table is exact only at the
+  constraints' 5 fF load. The partition's own models are checked only
+  through the block, and the typical corner and shift mode are not compared
+  with flat timing.
 - The pulse SRAM has only a typical timing view and an abstract: its timing
   at SS and FF is the typical view derated by 10%, its power is the model's,
   and its cell is empty in the block's GDS.
@@ -170,7 +171,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make signoff` | both levels to GDS, the hand-off views, `signoff run --record` at both levels, the own checks, the views check and the link-skew record, each run to the end (about 3 hours on 8 threads) |
-| `make views` | GDS, LEF, Liberty (three corners), netlist, SPEF and each mode's SDC of both levels, in `build/views`, then the views check |
+| `make views` | GDS, LEF, Liberty (late and early at three corners, with the derates), netlist, SPEF and each mode's SDC of both levels, in `build/views`, then the views check |
 | `make gray-report` | the top's flat timing in both modes at SS, TT and FF, and `doc/gray_buses.rst` |
 | `make link-skew` | the aligning bench runs in three seeds, and `doc/link_skew.rst` |
 | `make own-checks` | scan shift, SLVT share, flat timing with the Gray buses, clock report with the partition pin budget, outline, reset check |
