@@ -16,7 +16,8 @@ Outline and keep-out
 
 The block is 455.152 x 206.82 um (2.20:1) and each partition 92.016 x
 189.54 um, as the design plan derives them (section Size and outline) and the
-build of record made them (signoff-clean-2, commit aa759b8, release 1.0).
+build of record made them (signoff-clean-2, commit aa759b8, repeated exactly
+by signoff-clean-3 at commit 31bb7f0, release 1.0).
 Pins, SRAMs, straps and the keep-out are placed by query from the die and the
 partitions' positions. The coordinates and latencies quoted below were read
 from the hand-off views and flat timing of that build.

@@ -43,6 +43,7 @@ signoff-clean-1   GDS, sign-off      -17.2      -121.6     +4.7       0        0
 top-route-8       GDS, sign-off      -44.0      -641.9     +0.5       0        n/a    n/a       n/a
 signoff-clean-2   GDS, sign-off      +130.1     0          +9.9       0        0      12,788    1,701
 views-derate-1    analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
+signoff-clean-3   GDS, sign-off      +130.1     0          +9.9       0        0      12,788    1,701
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -75,12 +76,14 @@ electrical and clock checks only. signoff-clean-1 is the first clean
 its figures are the top's, and the partition's are in its record.
 top-route-8 is top-route-7 with the column copies loaded on every command,
 judged by sign-off's timing, electrical and clock checks only.
-signoff-clean-2 is the second clean ``make signoff`` (commit aa759b8), the
-build of record of release 1.0: SIGNOFF PASS at both levels, and its figures
+signoff-clean-2 is the second clean ``make signoff`` (commit aa759b8):
+SIGNOFF PASS at both levels, and its figures
 are the top's (the partition: setup +22.3 ps, hold +9.0 ps, 78,948 cells,
 9,847 um2). views-derate-1 writes the hand-off views of signoff-clean-2's
 databases again with derated late and early timing models, at commit
-31bb7f0, and passes the views check.
+31bb7f0, and passes the views check. signoff-clean-3 is the third clean
+``make signoff`` (commit 31bb7f0), the build of record of release 1.0: the
+same databases as signoff-clean-2, and every step passes.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
@@ -88,7 +91,7 @@ Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst`` (top-route-5
 and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
 ``top-route-7.rst``, ``signoff-clean-1.rst``, ``top-route-8.rst``,
-``signoff-clean-2.rst``, ``views-derate-1.rst``.
+``signoff-clean-2.rst``, ``views-derate-1.rst``, ``signoff-clean-3.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png`` and ``layout_top_route.png`` (both from
 signoff-clean-2), ``review_ngen4_keepout.png``.

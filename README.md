@@ -11,9 +11,9 @@ registers and eight pulse SRAMs.
 
 ![Routed top of record: four partitions, SRAM channels, south strip and keep-out (signoff-clean-2, M2 to M4)](runs/layout_top_route.png)
 
-**Release 1.0.** The design, constraints and flow of commit aa759b8 were
-built and signed off in one clean `make signoff` (signoff-clean-2,
-`runs/signoff-clean-2.rst`, 3 h 10 min on 8 threads):
+**Release 1.0.** Commit 31bb7f0 was built and signed off in one clean
+`make signoff` (signoff-clean-3, `runs/signoff-clean-3.rst`, 3 h 40 min on 8
+threads), which ran every step to the end without an error:
 
     SIGNOFF PASS cfr_channel: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cfr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
@@ -27,21 +27,21 @@ with its locked limits and recorded figures, passed at both levels:
 The outline goals are met at both levels, and every own check passes on
 those databases: the block's flat timing in func and shift at SS, TT and FF,
 the Gray buses, the clock reports, the outline, scan shift, SLVT share, the
-four-state reset, the link-skew record and the views check. The views check
-failed in signoff-clean-2 on the block's Liberty model. `write_timing_model`
-leaves the derates out and writes one clock-to-output delay, the latest, for
-both analyses. Commit 31bb7f0 rewrites every model arc from measured figures
-into a late and an early library per corner. With the views written again
-from signoff-clean-2's databases in a clean clone of 31bb7f0, the check
-passes, the model within 8.4 ps of flat timing at every port group
-(`runs/views-derate-1.rst`). In signoff-clean-2 itself the views check first
-stopped on a line of the constraints that its script did not take, and
-`make signoff` ended with an error; 7caefa2 corrected the script.
+four-state reset, the link-skew record and the views check.
 
-Release 1.0 is the commit that adds this paragraph. After aa759b8 it
-changes the hand-off views' timing models (31bb7f0), the views check, the
-documents and the run records. The design, the constraints, `flow/views.tcl`
-and the flow to GDS are those that signoff-clean-2 built.
+signoff-clean-3 repeats signoff-clean-2 (commit aa759b8, `runs/signoff-clean-2.rst`)
+exactly: at 8 threads both levels' routed netlists are the same byte for
+byte, and sign-off recorded the same figures. The figures below are quoted
+from signoff-clean-2 and hold for both. Between the two, 31bb7f0 rewrote the
+hand-off views' timing models. `write_timing_model` leaves the derates out
+and writes one clock-to-output delay, the latest, for both analyses, so the
+block's model was optimistic against flat timing by up to 56.3 ps and the
+views check failed in signoff-clean-2. Each model arc is now measured and
+written into a late and an early library per corner, and the model agrees
+with flat timing within 8.4 ps at every port group (`runs/views-derate-1.rst`).
+
+Release 1.0 is the commit that adds this paragraph. After 31bb7f0 it changes
+only documents and run records.
 
 Open: nothing that sign-off or the own checks judge; `signoff/pending` is
 empty. Weaknesses found and not removed are listed under Open items below:
@@ -63,18 +63,19 @@ is unchanged since the freeze.
 
 ## Targets and results
 
-Figures come from signoff-clean-2 (commit aa759b8), the clean `make signoff`
-of record, and from the own checks that it ran on its databases, unless the
-row names another run.
+Figures come from signoff-clean-2 (commit aa759b8) and signoff-clean-3
+(commit 31bb7f0), the clean `make signoff` runs of record, which built the
+same databases, and from the own checks that they ran, unless the row names
+another run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload`, signoff-clean-2 |
 | Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run, signoff-clean-2 |
 | Links apart at alignment | up to 6 rxclk cycles | 0 to 6, 273 alignments in 6 runs, all sample-aligned, latency 53 in every channel | `doc/link_skew.rst` (RTL), signoff-clean-2 |
-| Partition sign-off | SIGNOFF PASS | PASS (26 passed) | signoff-clean-2 |
-| Top sign-off | SIGNOFF PASS | PASS (28 passed) | signoff-clean-2 |
-| Release bars | `signoff run --release` PASS | PASS at both levels (28 and 30 passed) | signoff-clean-2 databases |
+| Partition sign-off | SIGNOFF PASS | PASS (26 passed) | signoff-clean-2, signoff-clean-3 |
+| Top sign-off | SIGNOFF PASS | PASS (28 passed) | signoff-clean-2, signoff-clean-3 |
+| Release bars | `signoff run --release` PASS | PASS at both levels (28 and 30 passed) | signoff-clean-2 and signoff-clean-3 databases |
 | Partition setup, SS, 5% OCV | at least 0 | +22.3 ps (func), +287.7 ps (shift) | signoff-clean-2 |
 | Partition hold, FF | at least 0 | +9.0 ps | signoff-clean-2 |
 | Top setup, SS, 5% OCV | at least 0 | +130.1 ps (func), +148.4 ps (shift) | signoff-clean-2 |
@@ -97,7 +98,7 @@ row names another run.
 | SLVT share | at most 25% of cells | 21.0% partition, 12.3% top | vt_share.py, signoff-clean-2 |
 | Coverage | 90% of lines and branches | 100%, 100% | signoff-clean-2 |
 | Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-clean-2 |
-| Hand-off views agree with flat timing | views check, 10 ps | PASS: the block's late and early models within 8.4 ps at every port group, SS and FF; LEF and GDS checks pass | `make views-only views-check` at 31bb7f0 on signoff-clean-2's databases (views-derate-1) |
+| Hand-off views agree with flat timing | views check, 10 ps | PASS: the block's late and early models within 8.4 ps at every port group, SS and FF; LEF and GDS checks pass | signoff-clean-3 (and views-derate-1) |
 
 ## Open items
 
