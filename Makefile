@@ -85,21 +85,19 @@ views-build: top-final
 # early one for hold (flow/model_timing.tcl, scripts/derate_model.py). The
 # libraries of write_timing_model and the figures go to nominal/. Arguments:
 # level, database, SDC, macro libraries of the views session, macro libraries
-# for the derated figures, and the partition models that carry their own derates.
-model_timing = VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_OUT=$(VIEWS_DIR)/$(1) \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/model_timing.tcl
-
+# for the derated figures, the partition models that carry their own derates,
+# and the views folder.
 define derate_views
-	mkdir -p $(VIEWS_DIR)/$(1)/nominal
+	mkdir -p $(7)/nominal
 	for corner in slow typical fast; do \
-	  work=$(VIEWS_DIR)/$(1)/nominal/$(1)_$$corner; \
-	  mv $(VIEWS_DIR)/$(1)/$(1)_$$corner.lib $$work.lib && \
+	  work=$(7)/nominal/$(1)_$$corner; \
+	  mv $(7)/$(1)_$$corner.lib $$work.lib && \
 	  VIEW_CORNER=$$corner VIEW_MEASURE=nominal VIEW_FIGURES=$${work}_nominal.txt VIEW_MACRO_LIBS="$(4)" \
-	    $(call model_timing,$(1),$(2),$(3)) > $${work}_nominal.log 2>&1 && \
+	    $(call model_timing,$(1),$(2),$(3),$(7)) > $${work}_nominal.log 2>&1 && \
 	  VIEW_CORNER=$$corner VIEW_MEASURE=derated VIEW_FIGURES=$${work}_derated.txt VIEW_MACRO_LIBS="$(5)" $(6) \
-	    $(call model_timing,$(1),$(2),$(3)) > $${work}_derated.log 2>&1 && \
+	    $(call model_timing,$(1),$(2),$(3),$(7)) > $${work}_derated.log 2>&1 && \
 	  $(PYTHON) scripts/derate_model.py --model $$work.lib --figures $${work}_nominal.txt $${work}_derated.txt \
-	    --late $(VIEWS_DIR)/$(1)/$(1)_$$corner.lib --early $(VIEWS_DIR)/$(1)/$(1)_$${corner}_early.lib \
+	    --late $(7)/$(1)_$$corner.lib --early $(7)/$(1)_$${corner}_early.lib \
 	    || { tail -5 $${work}_nominal.log $${work}_derated.log; exit 1; }; \
 	done
 endef
@@ -110,11 +108,11 @@ views-only:
 	cp $(CHANNEL_RESULTS)/6_final.gds $(VIEWS_DIR)/cfr_channel/cfr_channel.gds
 	cp $(CHANNEL_RESULTS)/6_final.v $(VIEWS_DIR)/cfr_channel/cfr_channel.v
 	$(call write_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,routed,$(VIEWS_DIR)/cfr_channel,)
-	$(call derate_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,,,)
+	$(call derate_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,,,,$(VIEWS_DIR)/cfr_channel)
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_DIR)/cfr_top/cfr_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS_DIR)/cfr_top/cfr_top.v
 	$(call write_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,routed,$(VIEWS_DIR)/cfr_top,$(TOP_MACRO_LIBS))
-	$(call derate_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,$(TOP_MACRO_LIBS),$(SRAM_LIB),$(TOP_MODELS))
+	$(call derate_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,$(TOP_MACRO_LIBS),$(SRAM_LIB),$(TOP_MODELS),$(VIEWS_DIR)/cfr_top)
 	for level in cfr_channel cfr_top; do \
 	  if [ $$level = cfr_top ]; then odb=$(TOP_RESULTS)/6_final.odb; libs="$(TOP_MACRO_LIBS)"; \
 	  else odb=$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb; libs=; fi; \

@@ -14,7 +14,7 @@ CHANNEL_ODB ?= $(CURDIR)/build/chflow/results/asap7/cfr_channel/base/6_final.odb
 CHANNEL_VIEW_STAGE ?= routed
 CHANNEL_VIEWS = $(TOP_WORK)/channel_views
 CHANNEL_VIEW_FILES = $(CHANNEL_VIEWS)/cfr_channel.lef \
-	$(foreach corner,slow typical fast,$(CHANNEL_VIEWS)/cfr_channel_$(corner).lib)
+	$(foreach corner,slow typical fast,$(CHANNEL_VIEWS)/cfr_channel_$(corner).lib $(CHANNEL_VIEWS)/cfr_channel_$(corner)_early.lib)
 
 .PHONY: top-abstract top-synth top-place top-early top-check top-feeds
 
@@ -30,10 +30,20 @@ define write_views
 	done
 endef
 
-$(CHANNEL_VIEW_FILES) &: $(CHANNEL_ODB) flow/views.tcl flow/constraints/cfr_channel.sdc
+# The top reads the late models at SS and the early ones at FF, each with the
+# partition's derates in its arcs. A placed partition has no extraction to
+# measure them on, so its early models are the nominal ones.
+$(CHANNEL_VIEW_FILES) &: $(CHANNEL_ODB) flow/views.tcl flow/model_timing.tcl scripts/derate_model.py flow/constraints/cfr_channel.sdc
 	mkdir -p $(CHANNEL_VIEWS)
 	cp $(CHANNEL_ODB) $(CHANNEL_VIEWS)/cfr_channel_source.odb
 	$(call write_views,cfr_channel,$(CHANNEL_VIEWS)/cfr_channel_source.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,$(CHANNEL_VIEW_STAGE),$(CHANNEL_VIEWS),)
+ifeq ($(CHANNEL_VIEW_STAGE),routed)
+	$(call derate_views,cfr_channel,$(CHANNEL_VIEWS)/cfr_channel_source.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,,,,$(CHANNEL_VIEWS))
+else
+	for corner in slow typical fast; do \
+	  cp $(CHANNEL_VIEWS)/cfr_channel_$$corner.lib $(CHANNEL_VIEWS)/cfr_channel_$${corner}_early.lib; \
+	done
+endif
 
 top-synth: top-abstract
 	$(TOP_FLOW) synth

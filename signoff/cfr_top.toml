@@ -27,12 +27,13 @@ vars = { SDC_MODE = "shift" }
 [[macro]]
 name = "fakeram7_64x21"
 
-# The partition's abstract and timing views, written from its placed database by make top-abstract
+# The partition's abstract and timing views, written from its routed database by make top-abstract.
+# One library a corner: the late model at SS and TT, for setup, and the early one at FF, for hold.
 [[macro]]
 name = "cfr_channel"
 lef = "$top_work/channel_views/cfr_channel.lef"
 gds = "$channel_work/results/asap7/cfr_channel/base/6_final.gds"
-lib = { slow = "$top_work/channel_views/cfr_channel_slow.lib", typical = "$top_work/channel_views/cfr_channel_typical.lib", fast = "$top_work/channel_views/cfr_channel_fast.lib" }
+lib = { slow = "$top_work/channel_views/cfr_channel_slow.lib", typical = "$top_work/channel_views/cfr_channel_typical.lib", fast = "$top_work/channel_views/cfr_channel_fast_early.lib" }
 
 # Register bridge
 [[crossing]]

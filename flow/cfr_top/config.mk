@@ -31,7 +31,7 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
                         $(CHANNEL_VIEWS)/cfr_channel_slow.lib \
                         $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
-                        $(CHANNEL_VIEWS)/cfr_channel_fast.lib \
+                        $(CHANNEL_VIEWS)/cfr_channel_fast_early.lib \
                         $(PLATFORM_DIR)/lib/NLDM/$(SRAM).lib
 
 # Floorplan

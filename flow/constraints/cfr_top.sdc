@@ -99,6 +99,13 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x21]
 # The pulse SRAM has a typical view only, so it takes 10% each way
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x21]
+# The partition's late and early models carry its own derates in every arc, so
+# they are not derated again. Flat timing has no partition cell.
+set channel_models [get_lib_cells -quiet */cfr_channel]
+if {[llength $channel_models] > 0} {
+  set_timing_derate -early 1.0 -cell_delay $channel_models
+  set_timing_derate -late 1.0 -cell_delay $channel_models
+}
 
 set core [at_mean_arrival coreclk]
 set reg [at_mean_arrival regclk]
