@@ -4,7 +4,7 @@
 set corner $::env(PIN_CORNER)
 set process [dict get {slow SS typical TT fast FF} $corner]
 set platform $::env(PLATFORM_DIR)
-set view [file join $::env(CHANNEL_VIEWS) cfr_channel_$corner.lib]
+set view [file join $::env(CHANNEL_VIEWS) [dict get {slow cfr_channel_slow.lib typical cfr_channel_typical.lib fast cfr_channel_fast_early.lib} $corner]]
 
 # Inputs
 set missing {}

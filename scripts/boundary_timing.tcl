@@ -16,6 +16,9 @@ set groups {
   scan {shift {scan_*}}
 }
 
+# Partition models as sign-off reads them: late at SS, early at FF
+set view_files {slow cfr_channel_slow.lib fast cfr_channel_fast_early.lib}
+
 proc ps { seconds } {
   return [format "%.1f" [expr { $seconds * 1e12 }]]
 }
@@ -42,7 +45,7 @@ if { [info exists ::env(BOUNDARY_SIDE)] } {
       read_liberty $library
     }
     read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
-    read_liberty [file join $::env(BOUNDARY_VIEWS) cfr_channel_$corner.lib]
+    read_liberty [file join $::env(BOUNDARY_VIEWS) [dict get $::view_files $corner]]
     read_db $::env(TOP_ODB)
     read_spef $::env(TOP_SPEF)
     set ::clock_tree_built 1
@@ -193,7 +196,7 @@ set ::env(CHANNEL_SDC) [file join $root flow constraints cfr_channel.sdc]
 set missing {}
 foreach path [list $::env(TOP_ODB) $::env(TOP_NETLIST) $::env(TOP_SPEF) $::env(TOP_SDC) \
     $::env(CHANNEL_NETLIST) $::env(CHANNEL_SPEF) $::env(CHANNEL_SDC) \
-    [file join $views cfr_channel_slow.lib] [file join $views cfr_channel_fast.lib]] {
+    [file join $views [dict get $view_files slow]] [file join $views [dict get $view_files fast]]] {
   if { ![file readable $path] } {
     lappend missing $path
   }
@@ -207,7 +210,7 @@ if { [llength $missing] } {
 # The clock pins' max_clock_tree_path figures in each view, rising edge
 set view_latency [dict create]
 foreach corner {slow fast} {
-  set stream [open [file join $views cfr_channel_$corner.lib]]
+  set stream [open [file join $views [dict get $view_files $corner]]]
   set text [read $stream]
   close $stream
   foreach clock_pin {coreclk rxclk} {
@@ -215,7 +218,7 @@ foreach corner {slow fast} {
     set block [string range $text $start [string first "pin(" $text [expr { $start + 4 }]]]
     if { $start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\)} \
         $block -> latency] } {
-      puts stderr "boundary_timing.tcl: no max_clock_tree_path on $clock_pin in cfr_channel_$corner.lib"
+      puts stderr "boundary_timing.tcl: no max_clock_tree_path on $clock_pin in [dict get $view_files $corner]"
       exit 1
     }
     dict set view_latency $corner $clock_pin $latency
