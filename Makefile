@@ -4,6 +4,8 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 8
+# OpenMP's pool for every other tool, which would otherwise follow the CPUs in view
+export OMP_NUM_THREADS := $(NUM_CORES)
 
 .PHONY: all model cases bench reset-x ci ci-function ci-flow signoff signoff-runs own-checks views clean
 

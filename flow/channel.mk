@@ -9,8 +9,11 @@ CHANNEL_LOGS = $(CHANNEL_WORK)/logs/asap7/cfr_channel/$(CHANNEL_VARIANT)
 # line. DFFHQx4 has no scan twin, so flops map to DFFHQN and take SDFH later.
 CHANNEL_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# ORFS steps run one at a time; under a parallel make its by-product files race
-CHANNEL_FLOW = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
+# ORFS steps run one at a time; under a parallel make its by-product files race.
+# OpenMP sizes its pool from the CPUs that it sees, and repair_timing's
+# incremental global route gives other results with another pool, so the pool
+# is set to the thread count.
+CHANNEL_FLOW = OMP_NUM_THREADS=$(NUM_CORES) $(MAKE) -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/cfr_channel/config.mk \
 	WORK_HOME=$(CURDIR)/$(CHANNEL_WORK) FLOW_VARIANT=$(CHANNEL_VARIANT) \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(CHANNEL_DONT_USE)"

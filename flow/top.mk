@@ -3,7 +3,7 @@
 TOP_WORK = $(CURDIR)/build/topflow
 TOP_RESULTS = $(TOP_WORK)/results/asap7/cfr_top/base
 TOP_THREADS = 8
-TOP_FLOW = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+TOP_FLOW = OMP_NUM_THREADS=$(TOP_THREADS) $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/cfr_top/config.mk WORK_HOME=$(TOP_WORK) NUM_CORES=$(TOP_THREADS) CHANNEL_VIEWS=$(CHANNEL_VIEWS) \
 	DONT_USE_CELLS="$(CHANNEL_DONT_USE)"
 
