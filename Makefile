@@ -89,6 +89,9 @@ views-build: top-final
 # level, database, SDC, macro libraries of the views session, macro libraries
 # for the derated figures, the partition models that carry their own derates,
 # and the views folder.
+model_timing = VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_OUT=$(4) \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/model_timing.tcl
+
 define derate_views
 	mkdir -p $(7)/nominal
 	for corner in slow typical fast; do \
@@ -100,7 +103,7 @@ define derate_views
 	    $(call model_timing,$(1),$(2),$(3),$(7)) > $${work}_derated.log 2>&1 && \
 	  $(PYTHON) scripts/derate_model.py --model $$work.lib --figures $${work}_nominal.txt $${work}_derated.txt \
 	    --late $(7)/$(1)_$$corner.lib --early $(7)/$(1)_$${corner}_early.lib \
-	    || { tail -5 $${work}_nominal.log $${work}_derated.log; exit 1; }; \
+	    || { tail -n 5 $${work}_nominal.log $${work}_derated.log; exit 1; }; \
 	done
 endef
 
