@@ -35,6 +35,9 @@ lef = "$top_work/channel_views/cfr_channel.lef"
 gds = "$channel_work/results/asap7/cfr_channel/base/6_final.gds"
 lib = { slow = "$top_work/channel_views/cfr_channel_slow.lib", typical = "$top_work/channel_views/cfr_channel_typical.lib", fast = "$top_work/channel_views/cfr_channel_fast_early.lib" }
 
+[timing]
+depth_derates = "the partition's late and early Liberty models are measured from its routed database with its own 5% derates in every arc, so the top's constraints set 1.0 on the cfr_channel cells to avoid derating them twice; every other cell and net keeps 5%, and the pulse SRAM 10%"
+
 # Register bridge
 [[crossing]]
 scheme = "synchroniser"
