@@ -33,7 +33,7 @@ endef
 # The top reads the late models at SS and the early ones at FF, each with the
 # partition's derates in its arcs. A placed partition has no extraction to
 # measure them on, so its early models are the nominal ones.
-$(CHANNEL_VIEW_FILES) &: $(CHANNEL_ODB) flow/views.tcl flow/model_timing.tcl scripts/derate_model.py flow/constraints/cfr_channel.sdc
+$(CHANNEL_VIEW_FILES) &: $(CHANNEL_ODB) flow/views.tcl flow/abstract.tcl flow/model_timing.tcl scripts/derate_model.py flow/constraints/cfr_channel.sdc
 	mkdir -p $(CHANNEL_VIEWS)
 	cp $(CHANNEL_ODB) $(CHANNEL_VIEWS)/cfr_channel_source.odb
 	$(call write_views,cfr_channel,$(CHANNEL_VIEWS)/cfr_channel_source.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,$(CHANNEL_VIEW_STAGE),$(CHANNEL_VIEWS),)

@@ -61,6 +61,7 @@ set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner [file join $out ${name}_$corner.lib]
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $out $name.lef]
+  source [file join [file dirname [info script]] abstract.tcl]
   if {$stage eq "routed"} {
     write_spef [file join $out $name.spef]
   }
