@@ -397,17 +397,19 @@ def dump_database_pins(database, out):
     with open(out, "w") as stream:
         stream.write(f"die {die.xMin() / units} {die.yMin() / units} {die.xMax() / units} {die.yMax() / units}\n")
         for bterm in block.getBTerms():
-            if bterm.getSigType() in ("POWER", "GROUND"):
-                continue
+            kind = "supply" if bterm.getSigType() in ("POWER", "GROUND") else "pin"
             for bpin in bterm.getBPins():
                 for box in bpin.getBoxes():
-                    stream.write(f"pin {bterm.getName()} {box.getTechLayer().getName()} {box.xMin() / units} "
+                    stream.write(f"{kind} {bterm.getName()} {box.getTechLayer().getName()} {box.xMin() / units} "
                                  f"{box.yMin() / units} {box.xMax() / units} {box.yMax() / units}\n")
 
 
-def database_pins(args, database, checks, level):
+def database_pins(args, database, checks, level, supply=False):
+    """Die and signal pins of a level's database, or its supply pins with supply=True."""
     out = os.path.join(args.work, f"{level}_pins.txt")
     log = os.path.join(args.work, f"{level}_pins.log")
+    if os.path.isfile(out):
+        os.remove(out)
     with open(log, "w") as stream:
         result = subprocess.run(["openroad", "-no_splash", "-exit", "-python", os.path.abspath(__file__),
                                  "--dump-pins", database, out], stdout=stream, stderr=subprocess.STDOUT)
@@ -420,7 +422,7 @@ def database_pins(args, database, checks, level):
         fields = line.split()
         if fields[0] == "die":
             die = tuple(float(value) for value in fields[1:])
-        else:
+        elif fields[0] == ("supply" if supply else "pin"):
             pins[fields[1]].append((fields[2],) + tuple(float(value) for value in fields[3:]))
     return die, pins
 
@@ -472,6 +474,197 @@ def check_pins(args, checks):
                       + (": " + "; ".join(moved[:3]) if moved else ""))
         for line in floorplan_pin_lines(args, level, database, checks):
             checks.expect(line.startswith("ok"), f"{level} database: {line[4:].strip() if line.startswith('ok') else line[5:].strip()}")
+
+
+# Abstract: obstructions, keep-out, supply pins and pin edges, as OpenROAD reads the LEF
+
+TECH_LEF = os.path.join(PLATFORM_DIR, "lef", "asap7_tech_1x_201209.lef")
+# The partition routes M1 to M6 and the top M1 to M7, and each level's supply pins are
+# straps on that layer. The PLL takes 40 x 40 um in the top's south-east corner.
+ABSTRACT_PLAN = {
+    "cfr_channel": {
+        "top_layer": "M6",
+        "keepout": None,
+        "edges": {
+            "north": [r"rx_.*", r"rxclk", r"rx_rst_n"],
+            "south": [r"tx_.*", r"coreclk", r"core_rst_n", r"align_.*", r"cfg_.*", r"stat_.*", r"scan_.*"],
+            "east": [r"pm_.*"],
+        },
+    },
+    "cfr_top": {
+        "top_layer": "M7",
+        "keepout": 40.0,
+        "edges": {
+            "north": [r"rx\d_.*", r"rxclk\d"],
+            "south": [r"tx\d_.*", r"coreclk", r"core_rst_n", r"sysref"],
+            "west": [r"reg_.*", r"regclk", r"scan_.*"],
+        },
+    },
+}
+SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
+
+
+def dump_abstract(tech_lef, lef, out):
+    """Run inside OpenROAD: the technology's layers, and the macro's size, obstructions and pins, in um."""
+    import odb
+
+    db = odb.dbDatabase.create()
+    odb.read_lef(db, tech_lef)
+    odb.read_lef(db, lef)
+    tech = db.getTech()
+    units = tech.getDbUnitsPerMicron()
+    masters = [master for lib in db.getLibs() for master in lib.getMasters()]
+    with open(out, "w") as stream:
+        for layer in tech.getLayers():
+            stream.write(f"layer {layer.getName()} {layer.getType()} {layer.getRoutingLevel()}\n")
+        for master in masters:
+            stream.write(f"macro {master.getName()} {master.getWidth() / units} {master.getHeight() / units}\n")
+            for box in master.getObstructions():
+                stream.write(f"obs {box.getTechLayer().getName()} {box.xMin() / units} {box.yMin() / units} "
+                             f"{box.xMax() / units} {box.yMax() / units}\n")
+            for mterm in master.getMTerms():
+                for mpin in mterm.getMPins():
+                    for box in mpin.getGeometry():
+                        stream.write(f"pin {mterm.getName()} {mterm.getSigType()} {box.getTechLayer().getName()} "
+                                     f"{box.xMin() / units} {box.yMin() / units} {box.xMax() / units} {box.yMax() / units}\n")
+
+
+def read_abstract(args, checks, level, lef):
+    """The LEF as OpenROAD reads it; None when it is not read cleanly."""
+    out = os.path.join(args.work, f"{level}_abstract.txt")
+    log = os.path.join(args.work, f"{level}_abstract.log")
+    if os.path.isfile(out):
+        os.remove(out)
+    with open(log, "w") as stream:
+        result = subprocess.run(["openroad", "-no_splash", "-exit", "-python", os.path.abspath(__file__),
+                                 "--dump-abstract", TECH_LEF, lef, out], stdout=stream, stderr=subprocess.STDOUT)
+    complaints = [line.strip() for line in open(log)
+                  if re.search(r"\[(WARNING|ERROR) ", line) and "ORD-0039" not in line]
+    read = result.returncode == 0 and os.path.isfile(out) and not complaints
+    checks.expect(read, f"{level}: OpenROAD reads {os.path.basename(lef)} without a warning"
+                  + (f": {complaints[0]}" if complaints else "" if read else f" (exit {result.returncode}, log {log})"))
+    if not read:
+        return None
+    abstract = {"layers": [], "macros": [], "obs": [], "pins": collections.defaultdict(list)}
+    for number, line in enumerate(open(out), 1):
+        fields = line.split()
+        if fields[0] == "layer" and len(fields) == 4:
+            abstract["layers"].append((fields[1], fields[2], int(fields[3])))
+        elif fields[0] == "macro" and len(fields) == 4:
+            abstract["macros"].append((fields[1], float(fields[2]), float(fields[3])))
+        elif fields[0] == "obs" and len(fields) == 6:
+            abstract["obs"].append((fields[1],) + tuple(float(value) for value in fields[2:]))
+        elif fields[0] == "pin" and len(fields) == 8:
+            abstract["pins"][fields[1]].append((fields[2], fields[3]) + tuple(float(value) for value in fields[4:]))
+        else:
+            checks.fail(f"{level}: unparsed line {number} of {out}: {line.strip()}")
+            return None
+    return abstract
+
+
+def overlap(a, b):
+    return a[0] < b[2] - 0.0005 and b[0] < a[2] - 0.0005 and a[1] < b[3] - 0.0005 and b[1] < a[3] - 0.0005
+
+
+def edge_of(box, size):
+    x0, y0, x1, y1 = box
+    touching = []
+    if abs(y1 - size[1]) < 0.0005:
+        touching.append("north")
+    if abs(y0) < 0.0005:
+        touching.append("south")
+    if abs(x1 - size[0]) < 0.0005:
+        touching.append("east")
+    if abs(x0) < 0.0005:
+        touching.append("west")
+    return touching
+
+
+def check_abstract(args, checks):
+    print("abstract")
+    for level in LEVELS:
+        plan = ABSTRACT_PLAN[level]
+        lef = view(args, level, ".lef")
+        database = os.path.join(ROOT, DATABASES[level])
+        if not readable(checks, lef):
+            continue
+        abstract = read_abstract(args, checks, level, lef)
+        if abstract is None:
+            continue
+        macros = [entry for entry in abstract["macros"] if entry[0] == level]
+        checks.expect(len(abstract["macros"]) == 1 and macros, f"{level}: the LEF holds the macro {level} alone"
+                      + f" ({', '.join(entry[0] for entry in abstract['macros'])})")
+        if not macros:
+            continue
+        size = macros[0][1:]
+
+        # Obstructions: metals M1 to the level's top layer and the vias between them
+        order = [name for name, _, _ in abstract["layers"]]
+        kinds = {name: kind for name, kind, _ in abstract["layers"]}
+        levels = {name: routing for name, kind, routing in abstract["layers"] if kind == "ROUTING"}
+        top = plan["top_layer"]
+        first = next(name for name, routing in levels.items() if routing == 1)
+        allowed = [name for name in order[order.index(first):order.index(top) + 1] if kinds[name] in ("ROUTING", "CUT")]
+        metals = [name for name in allowed if kinds[name] == "ROUTING"]
+        vias = [name for name in allowed if kinds[name] == "CUT"]
+        layers = collections.Counter(box[0] for box in abstract["obs"])
+        stray = sorted(set(layers) - set(allowed), key=order.index)
+        checks.expect(not stray, f"{level}: obstructions only on {metals[0]} to {top} and {vias[0]} to {vias[-1]}"
+                      + (": also on " + ", ".join(stray) if stray else ""))
+        open_metals = [name for name in metals if not layers[name]]
+        checks.expect(not open_metals, f"{level}: every metal from {metals[0]} to {top} obstructed"
+                      + (": open " + ", ".join(open_metals) if open_metals else ""))
+
+        # Keep-out
+        if plan["keepout"]:
+            corner = (size[0] - plan["keepout"], 0.0, size[0], plan["keepout"])
+            blocked = sorted({box[0] for box in abstract["obs"] if overlap(box[1:], corner)}, key=order.index)
+            pins = sorted({name for name, boxes in abstract["pins"].items() for box in boxes if overlap(box[2:], corner)})
+            checks.expect(not blocked and not pins, f"{level}: no shape in the {plan['keepout']:g} x {plan['keepout']:g} um "
+                          f"keep-out at ({corner[0]:.3f}, 0)"
+                          + (": obstructions on " + ", ".join(blocked) if blocked else "")
+                          + (": pins " + ", ".join(pins[:6]) if pins else ""))
+
+        # Supply pins: the level's straps on its top layer, as the database has them
+        die, straps = database_pins(args, database, checks, level, supply=True) if os.path.isfile(database) else (None, {})
+        if die is None:
+            checks.fail(f"{level}: supply pins of {database} not read")
+        for name, use in SUPPLIES.items():
+            boxes = abstract["pins"].get(name, [])
+            kinds = {box[0] for box in boxes}
+            off_layer = sorted({box[1] for box in boxes if box[1] != top})
+            checks.expect(boxes and kinds == {use} and not off_layer,
+                          f"{level}: {name} with USE {use}, {len(boxes)} ports on {top}"
+                          + (f": USE {', '.join(sorted(kinds))}" if kinds and kinds != {use} else "")
+                          + (": no such pin" if not boxes else "") + (": also on " + ", ".join(off_layer) if off_layer else ""))
+            if die is None:
+                continue
+            wanted = [(layer, x0 - die[0], y0 - die[1], x1 - die[0], y1 - die[1]) for layer, x0, y0, x1, y1 in straps.get(name, [])]
+            given = [(box[1],) + box[2:] for box in boxes]
+            unmatched = [box for box in given if not any(same_box(box, other) for other in wanted)]
+            missing = [box for box in wanted if not any(same_box(box, other) for other in given)]
+            checks.expect(wanted and not unmatched and not missing,
+                          f"{level}: {name} ports are the database's {len(wanted)} supply pins"
+                          + (f": {len(unmatched)} not in the database, {len(missing)} left out" if unmatched or missing else ""))
+
+        # Signal pins on their planned edges
+        misplaced = []
+        for name, boxes in sorted(abstract["pins"].items()):
+            if name in SUPPLIES:
+                continue
+            wanted = [edge for edge, patterns in plan["edges"].items()
+                      if any(re.fullmatch(pattern, re.sub(r"\[\d+\]$", "", name)) for pattern in patterns)]
+            if len(wanted) != 1:
+                misplaced.append(f"{name} has no planned edge")
+                continue
+            for box in boxes:
+                touching = edge_of(box[2:], size)
+                if wanted[0] not in touching:
+                    misplaced.append(f"{name} on {'/'.join(touching) or 'no edge'}, planned {wanted[0]}")
+                    break
+        signals = len([name for name in abstract["pins"] if name not in SUPPLIES])
+        checks.expect(signals and not misplaced, f"{level}: {signals} signal pins, each on its planned edge"
+                      + (": " + ", ".join(misplaced[:6]) if misplaced else ""))
 
 
 # Layouts
@@ -534,11 +727,14 @@ def main():
     if len(sys.argv) == 4 and sys.argv[1] == "--dump-pins":
         dump_database_pins(sys.argv[2], sys.argv[3])
         return
+    if len(sys.argv) == 5 and sys.argv[1] == "--dump-abstract":
+        dump_abstract(sys.argv[2], sys.argv[3], sys.argv[4])
+        return
     sys.stdout.reconfigure(line_buffering=True)
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", default=os.path.join(ROOT, "build", "views"))
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "views_check"))
-    parser.add_argument("--only", default="liberty,timing,pins,layout")
+    parser.add_argument("--only", default="liberty,timing,pins,abstract,layout")
     parser.add_argument("--corners", default="slow fast")
     parser.add_argument("--threads", type=int, default=4)
     # The model's constraints are scalars, taken at one input transition, and
@@ -554,7 +750,8 @@ def main():
     args.corners = args.corners.split()
     os.makedirs(args.work, exist_ok=True)
 
-    sections = {"liberty": check_liberty, "timing": check_timing, "pins": check_pins, "layout": check_layout}
+    sections = {"liberty": check_liberty, "timing": check_timing, "pins": check_pins,
+                "abstract": check_abstract, "layout": check_layout}
     chosen = args.only.split(",")
     unknown = [name for name in chosen if name not in sections]
     if unknown or not chosen:
