@@ -669,6 +669,40 @@ def check_abstract(args, checks):
 
 # Layouts
 
+def mask_layers():
+    """The kit's drawn layers as 'layer/datatype', from the layer map of its KLayout technology."""
+    text = open(os.path.join(PLATFORM_DIR, "KLayout", "asap7.lyt")).read()
+    entries = re.findall(r"'([\w.]+) : (\d+/\d+)'", text)
+    if not entries:
+        raise ValueError("no layer map in the platform's asap7.lyt")
+    return {number: name for name, number in entries if name not in ("BOUNDARY", "DIEAREA")}
+
+
+def check_keepout_layout(checks, level, layout, top, size):
+    """No drawn shape and no instance of the level's layout in its south-east keep-out."""
+    import klayout.db as kdb
+
+    outline = top.bbox()
+    corner = kdb.Box(outline.right - round(size / layout.dbu), outline.bottom, outline.right,
+                     outline.bottom + round(size / layout.dbu))
+    inner = corner.enlarged(-1, -1)
+    drawn = mask_layers()
+    found = collections.Counter()
+    for index in layout.layer_indexes():
+        name = drawn.get(f"{layout.get_info(index).layer}/{layout.get_info(index).datatype}")
+        if name is None:
+            continue
+        shapes = top.begin_shapes_rec_overlapping(index, inner)
+        while not shapes.at_end():
+            found[name] += 1
+            shapes.next()
+    instances = sorted({instance.cell.name for instance in top.each_overlapping_inst(inner)})
+    checks.expect(not found and not instances,
+                  f"{level}: no drawn shape or cell in the layout's {size:g} x {size:g} um keep-out"
+                  + (": " + ", ".join(f"{count} on {name}" for name, count in sorted(found.items())) if found else "")
+                  + (": cells " + ", ".join(instances[:6]) if instances else ""))
+
+
 def check_layout(args, checks):
     print("layouts")
     try:
@@ -695,6 +729,8 @@ def check_layout(args, checks):
         box = top.dbbox()
         checks.expect(size is not None and abs(box.width() - size[0]) < 0.0005 and abs(box.height() - size[1]) < 0.0005,
                       f"{level}: layout {box.width():.3f} x {box.height():.3f} um, LEF {size}")
+        if ABSTRACT_PLAN[level]["keepout"]:
+            check_keepout_layout(checks, level, layout, top, ABSTRACT_PLAN[level]["keepout"])
         empty = sorted(cell.name for cell in layout.each_cell() if cell.is_empty() and cell.name not in ABSTRACT_ONLY)
         checks.expect(not empty, f"{level}: {layout.cells()} cells, every one with geometry"
                       + (": empty " + ", ".join(empty[:6]) if empty else ""))
