@@ -29,24 +29,73 @@ Level           Die (um)              Ratio      Run
 ``cfr_top``     455.152 x 206.82      2.20:1     signoff-clean-2
 =============== ===================== ========== =====================
 
-The sampling-clock PLL is placed by the chip in a 40 x 40 um keep-out at the
-block's south-east corner, inside the block's outline. There the block has no
-cells, no rows, no supply wires and a routing blockage on every layer, so the
-PLL and its own wires may use every layer of the corner.
-
 The block routes its signals and its supply on M1 to M7, and the chip owns
-M8 and above. Note that the abstract (``cfr_top.lef``) as written obstructs
-every layer over the whole outline, M8, M9 and Pad included, so a chip router
-that honours it will neither cross the block nor drop the M8 supply straps
-that feed it (see Power). Until the abstract is written with M1 to M7 only,
-the chip must lift the obstruction above M7.
+M8 and above. Its abstract (``cfr_top.lef``) obstructs M1 to M7 and the vias
+V1 to V6 over the outline, less the keep-out, and no other layer. So a chip
+router can cross the block on M8 and M9, and the chip grid can drop its M8
+straps onto the block's M7 supply pins (see Power).
+
+The block's origin must lie on a multiple of 0.432 um in x and 2.16 um in y.
+Its M4 and M5 edge pins then stay on the platform's track grid, and its sites
+and rows on the chip's. Off that grid the detailed router finds no access point
+to the edge pins (DRT-0073).
+
+Keep-out
+~~~~~~~~
+
+The sampling-clock PLL is placed by the chip in a 40 x 40 um keep-out at the
+block's south-east corner, from x = 415.152 um to the east edge and from the
+south edge to y = 40 um (block coordinates, R0). There the block has no
+cells, rows, wires or supply straps, and its abstract has no obstruction and
+no pin on any layer, so the PLL and its own wires may use every layer of the
+corner. The block's GDS holds only two shapes in the corner, neither of them
+on a drawn layer of the PDK: the outline (DIEAREA, 235/0) and the keep-out's
+placement blockage, which the platform's stream-out writes on a layer outside
+the PDK's layer map (31/0 in the views of signoff-clean-2).
+
+The PDK's technology LEF has no OVERLAP layer, so an abstract can't describe
+an L-shaped footprint, and the block's LEF outline is the full rectangle. The
+chip therefore places the PLL as a second macro over the block's bounding box,
+fixed at the block's origin plus (415.152, 0) um, and holds the PLL to the
+corner rather than to the block's outline. A check that takes each macro's
+outline as its footprint (one that reports overlapping macros) will flag the
+PLL, and the chip team waives that overlap for this corner alone.
+
+We tried this on a small chip database in OpenROAD (``flow/pll_corner.tcl``,
+run abstract-1). It holds the block's abstract at (43.2, 43.2) um, a
+40 x 40 um stand-in for the PLL with obstructions on M1 to M7 and pins on M4
+and M5 at its east and south edges, a wire from the die's west edge to its
+east edge at the block's mid-height, SYSREF from the south edge, and an M8
+grid at the pitch of Power.
+
+================================ ============================== ==============================
+Step                             Abstract of release 1.0        Present abstract
+================================ ============================== ==============================
+``check_placement``              no violation                   no violation
+``pdngen``, M8 straps            stops: PDN-0006, VSS on M7     19 straps, 986 vias from M7
+                                 blocked by obstructions on     to M8 on the block's supply
+                                 M8, M9, Pad                    pins
+``global_route``                 wire across goes around the    wire across on M8, 676 um in
+                                 block on M6 to M9, 931 um in   all, no overflow
+                                 all
+``detailed_route``               0 violations                   0 violations
+================================ ============================== ==============================
+
+With the abstract of release 1.0 the routers ran without the grid, because
+``pdngen`` stopped. Note that ``check_placement`` does not judge overlaps
+between blocks at all. It stayed silent with the stand-in moved 200 um west
+into the block, where the detailed router then reported 9 shorts against the
+block's obstructions. A clean placement check therefore says nothing about the
+PLL, and the chip's own floorplan check must hold the PLL's outline inside the
+corner.
 
 Pin map
 -------
 
 Every signal pin is on M4 or M5 and lies on the die edge. A link's pins lie
 over its own partition, and an interpolator's under it, so that each channel's
-data runs straight through the block from north to south.
+data runs straight through the block from north to south. The supply pins are
+the block's M7 straps (see Power).
 
 ======== =========================================== ===== ====================================
 Edge     Pins                                        Layer Place (signoff-clean-2 views)
@@ -64,12 +113,32 @@ west     ``regclk``, ``reg_rst_n``, ``reg_req``,     M4    in the south strip, y
          ``reg_ack``, ``reg_rdata``, ``scan_en``,
          ``scan_mode``, ``scan_in``, ``scan_out``
 east     none                                              the keep-out column
+area     ``VDD`` (58 shapes, ``USE POWER``),         M7    straps the height of the core
+         ``VSS`` (56 shapes, ``USE GROUND``)               (north of the keep-out in its
+                                                           column), 10.8 um pitch for each
+                                                           net, and short straps over SRAMs
 ======== =========================================== ===== ====================================
 
-The partition's own pins (for a chip that places ``cfr_channel`` directly) keep
-the same sides: link pins north, output, core clock, configuration, status and
-scan pins south, and the pulse memory pins on the east edge, stage 1's
-generators in the upper half and stage 2's in the lower.
+A chip that places ``cfr_channel`` directly finds its pins on the same sides.
+The partition's supply pins are its M6 straps, on which the top lands its M7
+straps, and the partition's abstract obstructs M1 to M6 only.
+
+======== =========================================== ===== ====================================
+Edge     Pins of ``cfr_channel``                     Layer Place (signoff-clean-2 views)
+======== =========================================== ===== ====================================
+north    ``rx_data``, ``rx_valid``, ``rxclk``,       M5    x 2.0 to 90.0 um, clock and reset
+         ``rx_rst_n``, ``rx_somb``                         in the middle
+south    ``cfg_*``, ``align_*``, ``core_rst_n``,     M5    x 1.0 to 91.0 um in that order,
+         ``tx_data``, ``tx_valid``, ``coreclk``,           ``coreclk`` at x 55.1 um
+         ``tx_sat``, ``stat_*``, ``scan_*``
+east     ``pm_addr``, ``pm_read``, ``pm_data``       M4    one band per generator, level with
+                                                           its SRAM: stage 1's in the upper
+                                                           half, stage 2's in the lower
+area     ``VDD``, ``VSS`` (35 shapes each)           M6    straps across the core, 5.4 um
+                                                           pitch for each net, from
+                                                           y = 0.909 um (VSS) and 1.293 um
+                                                           (VDD)
+======== =========================================== ===== ====================================
 
 Clocks
 ------
@@ -255,7 +324,8 @@ runs sign-off at both levels.
 File (in ``build/views/LEVEL``)           Contents
 ========================================= ==========================================
 ``LEVEL.gds``                             layout, partitions merged into the block
-``LEVEL.lef``                             abstract with pins and blockages
+``LEVEL.lef``                             abstract: pins, supply straps and the
+                                          obstructions of the level's own layers
 ``LEVEL_slow.lib``, ``_typical``,         late timing model at SS, TT and FF, func
 ``_fast``                                 mode
 ``LEVEL_slow_early.lib``, ``_typical``,   early timing model of each corner, for hold
@@ -267,6 +337,18 @@ File (in ``build/views/LEVEL``)           Contents
 ``LEVEL.spef``                            extracted parasitics
 ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   each mode's constraints, written flat
 ========================================= ==========================================
+
+Each abstract is written from the level's routed database by
+``write_abstract_lef``, whose pins are kept as they are. Its obstructions are
+written again by ``flow/abstract.tcl`` in the same session, because the
+writer covers every layer that holds a shape, implant layers included, and at
+the top the keep-out's routing blockage made M8, M9 and Pad such layers too.
+The top's abstract obstructs M1 to M7 and V1 to V6, with the keep-out cut
+out. The partition's obstructs M1 to M6 over the extent that the writer gave,
+from x = 0.54 um (the west edge of its core) to its east edge. Its vias are
+left open as in the abstract with which the top was built, so that the top's
+pin access does not change. In both abstracts, ``VDD`` and ``VSS`` are the
+database's supply pins, on the level's top layer.
 
 The timing models carry the block's own derates in every arc (5% on cells
 and wires, 10% on the SRAM), so the chip must not derate the ``cfr_top`` cell
@@ -293,7 +375,13 @@ they came from. It compares the block's Liberty model with flat timing of the
 handed-off netlists and SPEF at every port, in func at SS and FF, within 10 ps.
 It checks that the LEF's pins are the database's pins and that those keep the
 pin plan, and that every cell in each GDS has geometry and the block's copy of
-the partition equals the partition's own layout.
+the partition equals the partition's own layout. It also reads each abstract
+with OpenROAD and fails on a warning while reading it, an obstruction above
+the level's top layer or on a layer other than its metals and vias, a shape
+or pin in the keep-out, a supply pin that is missing, has the wrong ``USE`` or
+differs from the database's straps, and a signal pin off its planned edge. In
+the block's GDS no drawn shape and no cell may lie in the keep-out. The
+abstracts of release 1.0 fail three of these checks (run abstract-1).
 
 Estimates and open items
 ------------------------
@@ -317,7 +405,10 @@ Estimates and open items
   netlist and the shift SDC.
 - The typical Liberty is compared with the slow one for its arcs only. Flat
   timing runs at SS and FF.
-- The abstract obstructs M8, M9 and Pad as well as the block's own layers
-  (see Outline and keep-out).
+- The PDK has no OVERLAP layer, so the block's abstract can't describe its
+  L-shaped footprint. No tool judges the PLL's place in the keep-out, and a
+  check that takes the block's outline as its footprint flags the PLL as an
+  overlap (see Keep-out). The trial of that section ran with a stand-in for the
+  PLL, not with its abstract or layout.
 - The flow's own LVS target was not run. LVS and DRC come from sign-off, which
   compares the GDS with the database.

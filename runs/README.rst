@@ -44,6 +44,7 @@ top-route-8       GDS, sign-off      -44.0      -641.9     +0.5       0        n
 signoff-clean-2   GDS, sign-off      +130.1     0          +9.9       0        0      12,788    1,701
 views-derate-1    analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
 signoff-clean-3   GDS, sign-off      +130.1     0          +9.9       0        0      12,788    1,701
+abstract-1        analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -83,7 +84,10 @@ are the top's (the partition: setup +22.3 ps, hold +9.0 ps, 78,948 cells,
 databases again with derated late and early timing models, at commit
 31bb7f0, and passes the views check. signoff-clean-3 is the third clean
 ``make signoff`` (commit 31bb7f0), the build of record of release 1.0: the
-same databases as signoff-clean-2, and every step passes.
+same databases as signoff-clean-2, and every step passes. abstract-1 writes
+both abstracts again from those databases with the level's own layers only
+and the PLL corner open, and tries the PLL's placement on a small chip
+database.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
@@ -91,7 +95,8 @@ Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-route-3.rst``, ``top-route-4.rst``, ``top-route-5.rst`` (top-route-5
 and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
 ``top-route-7.rst``, ``signoff-clean-1.rst``, ``top-route-8.rst``,
-``signoff-clean-2.rst``, ``views-derate-1.rst``, ``signoff-clean-3.rst``.
+``signoff-clean-2.rst``, ``views-derate-1.rst``, ``signoff-clean-3.rst``,
+``abstract-1.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png`` and ``layout_top_route.png`` (both from
 signoff-clean-2), ``review_ngen4_keepout.png``.
