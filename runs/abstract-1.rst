@@ -122,4 +122,8 @@ lock,design,macros``)::
           fail lef/cfr_channel: 6 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on RVTN, the obstructions on RVTP, the obstructions on SLVTN and 1 more
 
 It passes only once the top is built again from its floorplan on the new
-abstract.
+abstract. Sign-off's ``routing`` check, which also sees the partition's
+obstructions, passes at the top with the new abstract in the top's views
+folder (6 of 6 items, 144 s). The ``drc`` and ``lvs`` checks read the GDS,
+which is unchanged, and were not run. Neither were the timing sections of the
+views check, which this change does not touch.
