@@ -86,8 +86,23 @@ of the top's GDS with one M1 shape in the corner::
   FAIL cfr_channel: VDD with USE POWER, 36 ports on M6: also on M7
   FAIL cfr_top: no drawn shape or cell in the layout's 40 x 40 um keep-out: 1 on M1
 
-The chip trial (``flow/pll_corner.tcl``) and its figures are in the
-integration notes, section Outline and keep-out.
+The chip trial and its figures are in the integration notes, section Outline
+and keep-out. It ran on each abstract as::
+
+  TRIAL_BLOCK_LEF=build/views/cfr_top/cfr_top.lef TRIAL_OUT=build/pll_trial/new \
+    PLATFORM_DIR=/opt/orfs/flow/platforms/asap7 \
+    openroad -no_init -no_splash -threads 4 -exit flow/pll_corner.tcl
+
+and ends, on the new abstract::
+
+  trial: M8 straps VDD 9 VSS 10, M7 to M8 vias VDD 468 VSS 518
+  [INFO DRT-0199]   Number of violations = 0.
+  trial: net cross_west on M8, M9
+  trial: unrouted signal nets: none
+
+On the abstract of release 1.0 it stops at the grid::
+
+  [ERROR PDN-0006] VSS on M7 is blocked by obstructions on M8, M9, Pad for u_block
 
 ============================= ========================= =========================
 Item                          Release 1.0               abstract-1
