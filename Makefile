@@ -75,6 +75,10 @@ SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x21.lib
 TOP_MACRO_LIBS = $(CHANNEL_VIEWS)/cfr_channel_CORNER.lib $(SRAM_LIB)
 TOP_MODELS = VIEW_MODEL_LATE=$(VIEWS_DIR)/cfr_channel/cfr_channel_CORNER.lib \
   VIEW_MODEL_EARLY=$(VIEWS_DIR)/cfr_channel/cfr_channel_CORNER_early.lib VIEW_MODEL_CELLS=cfr_channel
+# In shift the block is written and measured on the partition's shift models
+TOP_SHIFT_MACRO_LIBS = $(VIEWS_DIR)/cfr_channel/cfr_channel_shift_CORNER.lib $(SRAM_LIB)
+TOP_SHIFT_MODELS = VIEW_MODEL_LATE=$(VIEWS_DIR)/cfr_channel/cfr_channel_shift_CORNER.lib \
+  VIEW_MODEL_EARLY=$(VIEWS_DIR)/cfr_channel/cfr_channel_shift_CORNER_early.lib VIEW_MODEL_CELLS=cfr_channel
 
 views: views-build
 	$(MAKE) views-check
@@ -83,30 +87,45 @@ views: views-build
 views-build: top-final
 	$(MAKE) views-only
 
+# Shift models of a level, written by flow/views.tcl on the extraction that
+# the func session of each corner left in the views folder. Arguments: level,
+# database, SDC, views folder and macro libraries.
+define shift_views
+	for corner in slow typical fast; do \
+	  VIEW_MODE=shift VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_STAGE=routed VIEW_OUT=$(4) VIEW_MACRO_LIBS="$(5)" \
+	  VIEW_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/views.tcl \
+	    > $(4)/views_shift_$$corner.log 2>&1 || { tail -20 $(4)/views_shift_$$corner.log; exit 1; }; \
+	done
+endef
+
 # The models with the level's derates in every arc: a late library, and an
 # early one for hold (flow/model_timing.tcl, scripts/derate_model.py). The
 # libraries of write_timing_model and the figures go to nominal/. Arguments:
 # level, database, SDC, macro libraries of the views session, macro libraries
 # for the derated figures, the partition models that carry their own derates,
-# and the views folder.
-model_timing = VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_OUT=$(4) \
+# the views folder, and the mode (func when left empty).
+model_timing = VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_OUT=$(4) VIEW_MODE=$(5) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/model_timing.tcl
 
 define derate_views
 	mkdir -p $(7)/nominal
 	for corner in slow typical fast; do \
-	  work=$(7)/nominal/$(1)_$$corner; \
-	  mv $(7)/$(1)_$$corner.lib $$work.lib && \
+	  model=$(1)$(if $(filter shift,$(8)),_shift)_$$corner; \
+	  work=$(7)/nominal/$$model; \
+	  mv $(7)/$$model.lib $$work.lib && \
 	  VIEW_CORNER=$$corner VIEW_MEASURE=nominal VIEW_FIGURES=$${work}_nominal.txt VIEW_MACRO_LIBS="$(4)" \
-	    $(call model_timing,$(1),$(2),$(3),$(7)) > $${work}_nominal.log 2>&1 && \
+	    $(call model_timing,$(1),$(2),$(3),$(7),$(or $(8),func)) > $${work}_nominal.log 2>&1 && \
 	  VIEW_CORNER=$$corner VIEW_MEASURE=derated VIEW_FIGURES=$${work}_derated.txt VIEW_MACRO_LIBS="$(5)" $(6) \
-	    $(call model_timing,$(1),$(2),$(3),$(7)) > $${work}_derated.log 2>&1 && \
+	    $(call model_timing,$(1),$(2),$(3),$(7),$(or $(8),func)) > $${work}_derated.log 2>&1 && \
 	  $(PYTHON) scripts/derate_model.py --model $$work.lib --figures $${work}_nominal.txt $${work}_derated.txt \
-	    --late $(7)/$(1)_$$corner.lib --early $(7)/$(1)_$${corner}_early.lib \
+	    --late $(7)/$$model.lib --early $(7)/$${model}_early.lib \
 	    || { tail -n 5 $${work}_nominal.log $${work}_derated.log; exit 1; }; \
 	done
 endef
 
+# Each level's func views first: their extraction serves the shift models, and
+# the block's shift models are written on the partition's.
 .PHONY: views-only
 views-only:
 	mkdir -p $(VIEWS_DIR)/cfr_channel $(VIEWS_DIR)/cfr_top
@@ -114,10 +133,14 @@ views-only:
 	cp $(CHANNEL_RESULTS)/6_final.v $(VIEWS_DIR)/cfr_channel/cfr_channel.v
 	$(call write_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,routed,$(VIEWS_DIR)/cfr_channel,)
 	$(call derate_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,,,,$(VIEWS_DIR)/cfr_channel)
+	$(call shift_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,$(VIEWS_DIR)/cfr_channel,)
+	$(call derate_views,cfr_channel,$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_channel.sdc,,,,$(VIEWS_DIR)/cfr_channel,shift)
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_DIR)/cfr_top/cfr_top.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS_DIR)/cfr_top/cfr_top.v
 	$(call write_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,routed,$(VIEWS_DIR)/cfr_top,$(TOP_MACRO_LIBS))
 	$(call derate_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,$(TOP_MACRO_LIBS),$(SRAM_LIB),$(TOP_MODELS),$(VIEWS_DIR)/cfr_top)
+	$(call shift_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,$(VIEWS_DIR)/cfr_top,$(TOP_SHIFT_MACRO_LIBS))
+	$(call derate_views,cfr_top,$(TOP_RESULTS)/6_final.odb,$(CURDIR)/flow/constraints/cfr_top.sdc,$(TOP_SHIFT_MACRO_LIBS),$(SRAM_LIB),$(TOP_SHIFT_MODELS),$(VIEWS_DIR)/cfr_top,shift)
 	for level in cfr_channel cfr_top; do \
 	  if [ $$level = cfr_top ]; then odb=$(TOP_RESULTS)/6_final.odb; libs="$(TOP_MACRO_LIBS)"; \
 	  else odb=$(CURDIR)/$(CHANNEL_RESULTS)/6_final.odb; libs=; fi; \
@@ -131,7 +154,9 @@ views-only:
 	for level in cfr_channel cfr_top; do \
 	  for view in $$level.gds $$level.v $$level.lef $$level.spef $${level}_func.sdc $${level}_shift.sdc \
 	    $${level}_slow.lib $${level}_typical.lib $${level}_fast.lib \
-	    $${level}_slow_early.lib $${level}_typical_early.lib $${level}_fast_early.lib; do \
+	    $${level}_slow_early.lib $${level}_typical_early.lib $${level}_fast_early.lib \
+	    $${level}_shift_slow.lib $${level}_shift_typical.lib $${level}_shift_fast.lib \
+	    $${level}_shift_slow_early.lib $${level}_shift_typical_early.lib $${level}_shift_fast_early.lib; do \
 	    test -s $(VIEWS_DIR)/$$level/$$view || { echo "views: $$level/$$view missing"; exit 1; }; \
 	  done; \
 	done

@@ -14,6 +14,13 @@ set measure $::env(VIEW_MEASURE)
 if {$measure ni {nominal derated}} {
   error "model_timing.tcl: unknown measure $measure"
 }
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
+if {$mode ni {func shift}} {
+  error "model_timing.tcl: unknown mode $mode"
+}
 set process [dict get {slow SS typical TT fast FF} $corner]
 set platform $::env(PLATFORM_DIR)
 
@@ -36,8 +43,11 @@ if {[info exists ::env(VIEW_MODEL_LATE)]} {
 }
 read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1
-set ::env(SDC_MODE) func
+set ::env(SDC_MODE) $mode
 read_sdc [file join $out ${name}_views.sdc]
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] shift_scan_enable.tcl]
+}
 read_spef [file join $out ${name}_$corner.spef]
 set_clock_latency -source 0 [all_clocks]
 if {$measure eq "nominal"} {
@@ -255,4 +265,4 @@ set stream [open $::env(VIEW_FIGURES).part w]
 measure $measure $stream
 close $stream
 file rename -force $::env(VIEW_FIGURES).part $::env(VIEW_FIGURES)
-puts "model_timing.tcl: $name $corner $measure figures in $::env(VIEW_FIGURES)"
+puts "model_timing.tcl: $name $mode $corner $measure figures in $::env(VIEW_FIGURES)"

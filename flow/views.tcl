@@ -10,6 +10,13 @@ set stage $::env(VIEW_STAGE)
 if {$stage ni {placed cts routed}} {
   error "views.tcl: unknown stage $stage"
 }
+set mode func
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+}
+if {$mode ni {func shift}} {
+  error "views.tcl: unknown mode $mode"
+}
 set process [dict get {slow SS typical TT fast FF} $corner]
 set platform $::env(PLATFORM_DIR)
 file mkdir $out
@@ -41,11 +48,21 @@ close $copy
 if {$stage ne "placed"} {
   set ::clock_tree_built 1
 }
-set ::env(SDC_MODE) func
+set ::env(SDC_MODE) $mode
 read_sdc $sdc
+if {$mode eq "shift"} {
+  source [file join [file dirname [info script]] shift_scan_enable.tcl]
+}
 
 source $platform/setRC.tcl
-if {$stage eq "routed"} {
+if {$mode eq "shift"} {
+  # The shift model is written on the func session's extraction of the corner
+  set extracted [file join $out ${name}_$corner.spef]
+  if {![file readable $extracted]} {
+    error "views.tcl: no $extracted from the func session"
+  }
+  read_spef $extracted
+} elseif {$stage eq "routed"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
@@ -58,8 +75,9 @@ if {$stage eq "routed"} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -library_name ${name}_$corner [file join $out ${name}_$corner.lib]
-if {$corner eq "slow"} {
+set model [expr {$mode eq "func" ? "${name}_$corner" : "${name}_${mode}_$corner"}]
+write_timing_model -library_name $model [file join $out $model.lib]
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers [file join $out $name.lef]
   source [file join [file dirname [info script]] abstract.tcl]
   if {$stage eq "routed"} {
