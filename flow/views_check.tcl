@@ -1,4 +1,4 @@
-# Worst setup and hold slack at every port of cfr_top, from its timing model or flat
+# Worst setup and hold slack at every port of a level, from its timing model or flat
 
 set side $::env(VIEWS_SIDE)
 set corner $::env(VIEWS_CORNER)
@@ -19,23 +19,33 @@ if { $side eq "flat" } {
   foreach library $libraries {
     read_liberty $library
   }
-  # The SDC derates the SRAM by its library cell, so the cell must exist here too
-  read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
+  set level $::env(VIEWS_LEVEL)
+  if { $level eq "cfr_top" } {
+    # The SDC derates the SRAM by its library cell, so the cell must exist here too
+    read_liberty $platform/lib/NLDM/fakeram7_64x21.lib
+  }
   # Late model for setup, early model for hold
   read_liberty -max $::env(VIEWS_LIBERTY)
   read_liberty -min $::env(VIEWS_EARLY_LIBERTY)
   read_verilog $::env(VIEWS_WRAPPER)
-  link_design cfr_top_wrapper
+  link_design ${level}_wrapper
 
   # The model's clock tree arcs count only on a propagated clock. On an ideal
   # clock OpenSTA takes them out of every clock-to-output arc.
   set ::clock_tree_built 1
   read_sdc $::env(VIEWS_SDC)
 
-  # The arcs carry the block's own derates, so they are not derated again
-  set model [get_lib_cells -quiet */cfr_top]
+  # Flat timing frees scan_en in shift and holds the scan flops' SE pins
+  # instead (flow/shift_scan_enable.tcl), and the model was written the same
+  # way, so its scan_en arcs are timed here too.
+  if { $::env(SDC_MODE) eq "shift" } {
+    unset_case_analysis [get_ports scan_en]
+  }
+
+  # The arcs carry the level's own derates, so they are not derated again
+  set model [get_lib_cells -quiet */$level]
   if { [llength $model] != 2 } {
-    error "views_check.tcl: expected a late and an early cfr_top, found [llength $model]"
+    error "views_check.tcl: expected a late and an early $level, found [llength $model]"
   }
   set_timing_derate -early 1.0 -cell_delay $model
   set_timing_derate -late 1.0 -cell_delay $model

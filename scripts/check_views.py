@@ -20,6 +20,9 @@ ABSTRACT_ONLY = {"fakeram7_64x21": "the platform ships no layout for this SRAM (
 
 LEVELS = ("cfr_channel", "cfr_top")
 CORNERS = ("slow", "typical", "fast")
+MODES = {"func": "", "shift": "_shift"}
+# Levels and modes whose model is held to flat timing of that level alone
+TIMING_CASES = "cfr_top:func cfr_top:shift cfr_channel:func"
 DATABASES = {
     "cfr_channel": "build/chflow/results/asap7/cfr_channel/base/6_final.odb",
     "cfr_top": "build/topflow/results/asap7/cfr_top/base/6_final.odb",
@@ -81,9 +84,11 @@ def netlist_ports(path):
     return ports, buses, masters
 
 
-def port_group(name):
+def port_group(name, level="cfr_top"):
     if CLOCK_PORTS.match(name):
         return "clocks"
+    if level == "cfr_channel":
+        return channel_port_group(name)
     if name.endswith("_rst_n"):
         return "resets"
     for pattern, group in ((r"rx(\d)_", "rx{}"), (r"tx(\d)_", "tx{}")):
@@ -93,6 +98,26 @@ def port_group(name):
     for prefix in ("reg_", "sysref", "scan_"):
         if name.startswith(prefix):
             return prefix.rstrip("_")
+    return None
+
+
+# The partition's groups follow its edges. Its core reset comes registered
+# from the top and is timed like the configuration, only rx_rst_n is raw.
+CHANNEL_GROUPS = (
+    (r"rxclk$|coreclk$", "clocks"),
+    (r"rx_rst_n$", "resets"),
+    (r"rx_", "rx"),
+    (r"tx_", "tx"),
+    (r"pm_", "pm"),
+    (r"cfg_|stat_|align_|core_rst_n$", "cfg/stat"),
+    (r"scan_", "scan"),
+)
+
+
+def channel_port_group(name):
+    for pattern, group in CHANNEL_GROUPS:
+        if re.match(pattern, name):
+            return group
     return None
 
 
@@ -123,47 +148,51 @@ def liberty_arcs(path):
 def check_liberty(args, checks):
     print("liberty arcs")
     for level in LEVELS:
-        libraries = [(corner, view(args, level, f"_{corner}.lib")) for corner in CORNERS]
-        libraries += [(corner + " early", view(args, level, f"_{corner}_early.lib")) for corner in CORNERS]
         netlist = view(args, level, ".v")
-        if not readable(checks, netlist, *[path for _, path in libraries]):
+        if not readable(checks, netlist):
             continue
         ports = netlist_ports(netlist)[0]
-        per_corner = {corner: liberty_arcs(path) for corner, path in libraries}
-        for corner, arcs in per_corner.items():
-            missing = [name for name in ports if name not in arcs]
-            checks.expect(not missing, f"{level} {corner}: {len(arcs)} pins, every netlist port among them"
-                          + (": missing " + ", ".join(missing[:6]) if missing else ""))
-        reference = per_corner["slow"]
-        for corner in [name for name, _ in libraries if name != "slow"]:
-            differ = sorted(name for name in set(reference) | set(per_corner[corner])
-                            if reference.get(name) != per_corner[corner].get(name))
-            count = sum(len(arcs) for arcs in per_corner[corner].values())
-            checks.expect(not differ, f"{level} {corner}: {count} arcs, the same as slow's"
-                          + (": differ at " + ", ".join(differ[:6]) if differ else ""))
-        if level == "cfr_top":
-            unclocked = [name for name, direction in ports.items()
-                         if port_group(name) == "resets" and not any(kind == "setup_rising" for _, kind in reference.get(name, ()))]
-            checks.expect(not unclocked, "every reset has a setup arc to its clock"
-                          + (": " + ", ".join(unclocked) if unclocked else ""))
+        for mode, infix in MODES.items():
+            libraries = [(corner, view(args, level, f"{infix}_{corner}.lib")) for corner in CORNERS]
+            libraries += [(corner + " early", view(args, level, f"{infix}_{corner}_early.lib")) for corner in CORNERS]
+            if not readable(checks, *[path for _, path in libraries]):
+                continue
+            per_corner = {corner: liberty_arcs(path) for corner, path in libraries}
+            for corner, arcs in per_corner.items():
+                missing = [name for name in ports if name not in arcs]
+                checks.expect(not missing, f"{level} {mode} {corner}: {len(arcs)} pins, every netlist port among them"
+                              + (": missing " + ", ".join(missing[:6]) if missing else ""))
+            reference = per_corner["slow"]
+            for corner in [name for name, _ in libraries if name != "slow"]:
+                differ = sorted(name for name in set(reference) | set(per_corner[corner])
+                                if reference.get(name) != per_corner[corner].get(name))
+                count = sum(len(arcs) for arcs in per_corner[corner].values())
+                checks.expect(not differ, f"{level} {mode} {corner}: {count} arcs, the same as slow's"
+                              + (": differ at " + ", ".join(differ[:6]) if differ else ""))
+            if level == "cfr_top" and mode == "func":
+                unclocked = [name for name, direction in ports.items()
+                             if port_group(name) == "resets"
+                             and not any(kind == "setup_rising" for _, kind in reference.get(name, ()))]
+                checks.expect(not unclocked, "every reset has a setup arc to its clock"
+                              + (": " + ", ".join(unclocked) if unclocked else ""))
 
 
 # Timing: model on an empty wrapper against flat timing
 
-def write_wrapper(netlist, path):
+def write_wrapper(level, netlist, path):
     buses = netlist_ports(netlist)[1]
     names = [name for _, _, _, name in buses]
-    lines = [f"module cfr_top_wrapper ({', '.join(names)});"]
+    lines = [f"module {level}_wrapper ({', '.join(names)});"]
     for direction, high, low, name in buses:
         lines.append(f"  {direction} {f'[{high}:{low}] ' if high else ''}{name};")
-    lines.append(f"  cfr_top u_block ({', '.join(f'.{name}({name})' for name in names)});")
+    lines.append(f"  {level} u_block ({', '.join(f'.{name}({name})' for name in names)});")
     lines.append("endmodule")
     with open(path, "w") as stream:
         stream.write("\n".join(lines) + "\n")
 
 
 def write_model_sdc(source, path):
-    """The block's SDC without the exceptions and the clock uncertainty on its internal pins,
+    """The level's SDC without the exceptions and the clock uncertainty on its internal pins,
     which the model can't hold."""
     kept = []
     dropped = 0
@@ -188,7 +217,7 @@ def fingerprint(paths):
     return digest.hexdigest()
 
 
-def run_session(args, side, corner, environment, report, key):
+def run_session(args, work, mode, side, corner, environment, report, key):
     """One STA session; its report is reused while every input is unchanged."""
     if os.path.isfile(report):
         with open(report) as stream:
@@ -202,9 +231,9 @@ def run_session(args, side, corner, environment, report, key):
     command = ["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                os.path.join(ROOT, "flow", "views_check.tcl")]
     env = dict(os.environ, VIEWS_SIDE=side, VIEWS_CORNER=corner, VIEWS_REPORT=report + ".part",
-               PLATFORM_DIR=PLATFORM_DIR, SDC_MODE="func", **environment)
+               PLATFORM_DIR=PLATFORM_DIR, SDC_MODE=mode, **environment)
     with open(log, "w") as stream:
-        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, cwd=args.work)
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, env=env, cwd=work)
     if result.returncode != 0 or not os.path.isfile(report + ".part"):
         tail = open(log).read().splitlines()[-5:]
         print("\n".join("       " + line for line in tail))
@@ -250,63 +279,76 @@ def in_flat_frame(direction, slack, model_frame, flat_frame, setup):
 
 
 def check_timing(args, checks):
-    print(f"timing model against flat timing, func, tolerance {args.tolerance:g} ps")
-    top_netlist = view(args, "cfr_top", ".v")
-    inputs = [top_netlist, view(args, "cfr_top", ".spef"), view(args, "cfr_channel", ".v"),
-              view(args, "cfr_channel", ".spef")] + [view(args, "cfr_top", f"_{corner}{kind}.lib")
-                                                     for corner in args.corners for kind in ("", "_early")]
-    sdc = os.path.join(ROOT, "flow", "constraints", "cfr_top.sdc")
+    for case in args.cases:
+        level, mode = case.split(":")
+        check_level_timing(args, checks, level, mode)
+
+
+def check_level_timing(args, checks, level, mode):
+    print(f"timing model against flat timing, {level} in {mode}, tolerance {args.tolerance:g} ps")
+    infix = MODES[mode]
+    netlist = view(args, level, ".v")
+    spef = view(args, level, ".spef")
+    channel_views = [view(args, "cfr_channel", ".v"), view(args, "cfr_channel", ".spef")]
+    netlists = [netlist, spef] + (channel_views if level == "cfr_top" else [])
+    libraries = [view(args, level, f"{infix}_{corner}{kind}.lib") for corner in args.corners for kind in ("", "_early")]
+    sdc = os.path.join(ROOT, "flow", "constraints", f"{level}.sdc")
     channel_sdc = os.path.join(ROOT, "flow", "constraints", "cfr_channel.sdc")
     scripts = [os.path.join(ROOT, "flow", name) for name in ("views_check.tcl", "flat_design.tcl")]
-    if not readable(checks, sdc, channel_sdc, *inputs, *scripts):
+    if not readable(checks, sdc, channel_sdc, *netlists, *libraries, *scripts):
         return
-    ports = netlist_ports(top_netlist)[0]
-    ungrouped = [name for name in ports if port_group(name) is None]
-    checks.expect(not ungrouped, f"{len(ports)} ports of cfr_top, every one in a port group"
+    ports = netlist_ports(netlist)[0]
+    ungrouped = [name for name in ports if port_group(name, level) is None]
+    checks.expect(not ungrouped, f"{len(ports)} ports of {level}, every one in a port group"
                   + (": " + ", ".join(ungrouped[:6]) if ungrouped else ""))
 
-    wrapper = os.path.join(args.work, "cfr_top_wrapper.v")
-    model_sdc = os.path.join(args.work, "cfr_top_model.sdc")
-    write_wrapper(top_netlist, wrapper)
+    work = os.path.join(args.work, f"{level}_{mode}")
+    os.makedirs(work, exist_ok=True)
+    wrapper = os.path.join(work, f"{level}_wrapper.v")
+    model_sdc = os.path.join(work, f"{level}_model.sdc")
+    write_wrapper(level, netlist, wrapper)
     dropped = write_model_sdc(sdc, model_sdc)
     print(f"  note model SDC: {dropped} exceptions on internal pins left out")
 
     flat_environment = {
-        "FLAT_LEVEL": "top", "FLAT_OUT": args.work,
-        "TOP_NETLIST": top_netlist, "TOP_SPEF": view(args, "cfr_top", ".spef"), "TOP_SDC": sdc,
-        "CHANNEL_NETLIST": view(args, "cfr_channel", ".v"), "CHANNEL_SPEF": view(args, "cfr_channel", ".spef"),
+        "FLAT_OUT": work, "CHANNEL_NETLIST": channel_views[0], "CHANNEL_SPEF": channel_views[1],
         "CHANNEL_SDC": channel_sdc,
     }
+    if level == "cfr_top":
+        flat_environment.update(FLAT_LEVEL="top", TOP_NETLIST=netlist, TOP_SPEF=spef, TOP_SDC=sdc)
+    else:
+        flat_environment.update(FLAT_LEVEL="channel")
     for corner in args.corners:
-        liberty = view(args, "cfr_top", f"_{corner}.lib")
-        early = view(args, "cfr_top", f"_{corner}_early.lib")
+        liberty = view(args, level, f"{infix}_{corner}.lib")
+        early = view(args, level, f"{infix}_{corner}_early.lib")
         sessions = {
-            "model": ({"VIEWS_LIBERTY": liberty, "VIEWS_EARLY_LIBERTY": early, "VIEWS_WRAPPER": wrapper,
-                       "VIEWS_SDC": model_sdc},
+            "model": ({"VIEWS_LEVEL": level, "VIEWS_LIBERTY": liberty, "VIEWS_EARLY_LIBERTY": early,
+                       "VIEWS_WRAPPER": wrapper, "VIEWS_SDC": model_sdc},
                       fingerprint([liberty, early, model_sdc, wrapper] + scripts[:1])),
             "flat": (dict(flat_environment, FLAT_CORNER=corner),
-                     fingerprint(inputs[:4] + [sdc, channel_sdc] + scripts)),
+                     fingerprint(netlists + [sdc, channel_sdc] + scripts)),
         }
         figures = {}
         for side, (environment, key) in sessions.items():
-            report = os.path.join(args.work, f"{side}_{corner}.txt")
-            if not run_session(args, side, corner, environment, report, key):
-                checks.fail(f"{side} {corner}: session failed")
+            report = os.path.join(work, f"{side}_{corner}.txt")
+            if not run_session(args, work, mode, side, corner, environment, report, f"{level} {mode} {key}"):
+                checks.fail(f"{level} {mode} {side} {corner}: session failed")
                 continue
-            figures[side] = read_report(report, checks, f"{side} {corner}")
+            figures[side] = read_report(report, checks, f"{level} {mode} {side} {corner}")
         if len(figures) != 2:
             continue
-        compare(args, checks, corner, ports, figures["model"], figures["flat"])
+        compare(args, checks, level, mode, corner, ports, figures["model"], figures["flat"])
 
 
-def compare(args, checks, corner, ports, model, flat):
+def compare(args, checks, level, mode, corner, ports, model, flat):
+    label = f"{level} {mode} {corner}"
     groups = collections.OrderedDict()
     missing = [name for name in ports if name not in model or name not in flat]
-    checks.expect(not missing, f"{corner}: every port reported by both sessions"
+    checks.expect(not missing, f"{label}: every port reported by both sessions"
                   + (": " + ", ".join(missing[:6]) if missing else ""))
     for name in ports:
         if name in model and name in flat:
-            groups.setdefault(port_group(name), []).append(name)
+            groups.setdefault(port_group(name, level), []).append(name)
 
     print(f"  {corner:<7} {'group':<8} {'ports':>5} {'check':<5} {'flat':>9} {'model':>9} {'worst diff':>10}  port")
     for group, names in groups.items():
@@ -338,20 +380,21 @@ def compare(args, checks, corner, ports, model, flat):
                 # is checked with the Liberty, its bound by flat timing.
                 flat_only = [entry for entry in one_sided if entry.endswith("(flat only)")]
                 checks.expect(len(flat_only) == len(one_sided),
-                              f"{corner} resets {check}: timed flat only (bound to the first synchronizer flop)"
+                              f"{label} resets {check}: timed flat only (bound to the first synchronizer flop)"
                               + (": " + ", ".join(entry for entry in one_sided if entry not in flat_only) if len(flat_only) != len(one_sided) else ""))
                 continue
             if timed == 0 and not one_sided:
-                # Scan data is false-pathed in func and the scan controls are constants
-                checks.expect(group == "scan", f"{corner} {group} {check}: no constrained path in either session")
+                # Scan data is false-pathed at the top in func, and the scan controls are constants
+                checks.expect(group == "scan" and level == "cfr_top" and mode == "func",
+                              f"{label} {group} {check}: no constrained path in either session")
                 continue
             flat_text = f"{worst_flat:9.1f}" if worst_flat is not None else f"{'-':>9}"
             model_text = f"{worst_model:9.1f}" if worst_model is not None else f"{'-':>9}"
             print(f"  {corner:<7} {group:<8} {timed:>5} {check:<5} {flat_text} {model_text} {worst_difference[0]:10.1f}  {worst_difference[1]}")
-            checks.expect(not one_sided, f"{corner} {group} {check}: every timed port has a path in both"
+            checks.expect(not one_sided, f"{label} {group} {check}: every timed port has a path in both"
                           + (": " + ", ".join(one_sided[:4]) if one_sided else ""))
             checks.expect(abs(worst_difference[0]) <= args.tolerance,
-                          f"{corner} {group} {check}: model within {args.tolerance:g} ps of flat at every port")
+                          f"{label} {group} {check}: model within {args.tolerance:g} ps of flat at every port")
 
 
 # Pins: the abstract's pins are the database's, and the database's pins keep the plan
@@ -772,6 +815,7 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "views_check"))
     parser.add_argument("--only", default="liberty,timing,pins,abstract,layout")
     parser.add_argument("--corners", default="slow fast")
+    parser.add_argument("--cases", default=TIMING_CASES, help="LEVEL:MODE pairs of the timing section")
     parser.add_argument("--threads", type=int, default=4)
     # The model's constraints are scalars, taken at one input transition, and
     # the wire inside to each pin is lumped into the pin's capacitance, which
@@ -784,6 +828,11 @@ def main():
     args.views = os.path.abspath(args.views)
     args.work = os.path.abspath(args.work)
     args.corners = args.corners.split()
+    args.cases = args.cases.split()
+    wrong = [case for case in args.cases if case.count(":") != 1 or case.split(":")[0] not in LEVELS
+             or case.split(":")[1] not in MODES]
+    if wrong or not args.cases:
+        parser.error(f"unknown timing case {', '.join(wrong)}")
     os.makedirs(args.work, exist_ok=True)
 
     sections = {"liberty": check_liberty, "timing": check_timing, "pins": check_pins,
