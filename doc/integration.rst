@@ -320,23 +320,27 @@ Hand-off files
 building them. ``make signoff`` builds everything from a clean checkout and
 runs sign-off at both levels.
 
-========================================= ==========================================
-File (in ``build/views/LEVEL``)           Contents
-========================================= ==========================================
-``LEVEL.gds``                             layout, partitions merged into the block
-``LEVEL.lef``                             abstract: pins, supply straps and the
-                                          obstructions of the level's own layers
-``LEVEL_slow.lib``, ``_typical``,         late timing model at SS, TT and FF, func
-``_fast``                                 mode
-``LEVEL_slow_early.lib``, ``_typical``,   early timing model of each corner, for hold
-``_fast``
-``nominal/``                              the models as ``write_timing_model`` wrote
-                                          them, and the figures that replaced their
-                                          values
-``LEVEL.v``                               routed netlist
-``LEVEL.spef``                            extracted parasitics
-``LEVEL_func.sdc``, ``LEVEL_shift.sdc``   each mode's constraints, written flat
-========================================= ==========================================
+=============================================== ==========================================
+File (in ``build/views/LEVEL``)                 Contents
+=============================================== ==========================================
+``LEVEL.gds``                                   layout, partitions merged into the block
+``LEVEL.lef``                                   abstract: pins, supply straps and the
+                                                obstructions of the level's own layers
+``LEVEL_slow.lib``, ``_typical``, ``_fast``     late timing model at SS, TT and FF, func
+                                                mode
+``LEVEL_slow_early.lib``, ``_typical``,         early timing model of each corner, func
+``_fast``                                       mode, for hold
+``LEVEL_shift_slow.lib``, ``_typical``,         late timing model at SS, TT and FF, shift
+``_fast``                                       mode
+``LEVEL_shift_slow_early.lib``, ``_typical``,   early timing model of each corner, shift
+``_fast``                                       mode, for hold
+``nominal/``                                    the models as ``write_timing_model`` wrote
+                                                them, and the figures that replaced their
+                                                values
+``LEVEL.v``                                     routed netlist
+``LEVEL.spef``                                  extracted parasitics
+``LEVEL_func.sdc``, ``LEVEL_shift.sdc``         each mode's constraints, written flat
+=============================================== ==========================================
 
 Each abstract is written from the level's routed database by
 ``write_abstract_lef``, whose pins are kept as they are. Its obstructions are
@@ -361,18 +365,43 @@ of the inputs were taken under the BUFx2 input transition of the block's
 constraints, without that driver's own delay, which the chip's timing adds
 into the pin's capacitance.
 
+Each mode has its own models, because a Liberty model holds one set of
+constraints. The func models time the block at 1.2288 GHz with the scan chains
+false-pathed. The shift models are written under the shift constraints, with
+every clock at 10 ns, ``scan_mode`` at 1 and the scan ports timed on their
+chains' clocks. Note that OpenSTA stops the rising clock edge at a clock gate
+whose test enable is held at 1, so the shift models hold the scan flops' SE
+pins at 1 instead of ``scan_en``, as flat timing does. Their ``scan_en`` pin
+therefore keeps its arcs to the clock gates, and a chip SDC that sets
+``scan_en`` to 1 simply switches those off.
+
 ``write_timing_model`` leaves the derates out and writes one clock-to-output
 delay for both analyses, the latest, so its libraries are not handed off as
 they are. ``flow/model_timing.tcl`` measures every arc of a model from the
 level's database, once without derates and once with them, and
 ``scripts/derate_model.py`` checks the first set against the written model
 and puts the second into the two libraries. The block's figures are measured
-on the partition's late and early libraries. The figures and the models as
-written are kept in ``nominal/``.
+on the partition's late and early libraries of the same mode. The figures and
+the models as written are kept in ``nominal/``. A shift model is written on the
+extraction of its corner's func session, so both modes see the same
+parasitics.
 
 The views check (``scripts/check_views.py``) holds the views to the databases
-they came from. It compares the block's Liberty model with flat timing of the
-handed-off netlists and SPEF at every port, in func at SS and FF, within 10 ps.
+they came from. It compares the Liberty models with flat timing of the
+handed-off netlists and SPEF at every port, at SS and FF, within 10 ps:
+
+- the block's func and shift models against flat timing of the whole block;
+- the partition's func models against flat timing of the partition alone,
+  under its own constraints.
+
+For each port group (the links, the outputs, the register port, SYSREF and
+scan at the top, and the link, output, pulse memory, configuration and status
+and scan ports of the partition) it prints the worst flat slack, the model's
+slack in the same frame and the largest difference. A group whose model
+differs by more than 10 ps at any port fails, and so does a port that is timed
+on one side only. Raw resets are timed flat only, because the model can't
+express their bound to the first synchronizer flop. The check also compares
+the arcs of every library of a level and mode with its slow late one.
 It checks that the LEF's pins are the database's pins and that those keep the
 pin plan, and that every cell in each GDS has geometry and the block's copy of
 the partition equals the partition's own layout. It also reads each abstract
@@ -393,18 +422,33 @@ Estimates and open items
   block's GDS holds an empty ``fakeram7_64x21`` cell at each of the eight
   places, which the views check allows with that reason and reports. The chip
   team must merge the SRAM's own layout before any chip-level DRC or LVS.
-- The block's timing models agree with flat timing within 8.4 ps at every
-  port group in func at SS and FF (views of signoff-clean-2 rewritten at commit
-  31bb7f0, ``runs/views-derate-1.rst``). A clock-to-output table is exact at
-  the constraints' 5 fF load. At other loads it keeps the slope of the table
-  that ``write_timing_model`` wrote, which lumps the wire inside to the pin into
-  the pin's capacitance (up to 16.5 ps of delay on ``scan_out[7]`` at that
-  load). Input constraints are scalars, so a driver much weaker than a BUFx2
-  makes them optimistic.
-- The timing models are written in func only, so shift is timed from the
-  netlist and the shift SDC.
-- The typical Liberty is compared with the slow one for its arcs only. Flat
-  timing runs at SS and FF.
+- The block's func models agree with flat timing within 8.4 ps at every port
+  group at SS and FF, and its shift models within 8.4 ps at every group but
+  scan (views of signoff-clean-3's databases at the commit of run
+  views-shift-1, ``runs/views-shift-1.rst``). A clock-to-output table is exact
+  at the constraints' 5 fF load. At other loads it keeps the slope of the
+  table that ``write_timing_model`` wrote, which lumps the wire inside to the
+  pin into the pin's capacitance (up to 16.5 ps of delay on ``scan_out[7]`` at
+  that load). Input constraints are scalars, so a driver much weaker than a
+  BUFx2 makes them optimistic.
+- The block's shift models miss the 10 ps at the scan inputs of the link
+  chains, by up to 80.1 ps in setup and 68.7 ps in hold at ``scan_in[3]`` (SS).
+  The top reaches each partition's ``scan_in[0]`` on one long wire, and at
+  ``u_ch3`` the partition's first buffer sees 634 ps of slew. The partition's
+  input constraints are scalars taken at a BUFx2's transition, so neither
+  model can follow that slew. The views check keeps this group failing, and
+  shift timing of the scan inputs must come from the netlist.
+- The partition's own func models agree with its flat timing within 6.7 ps at
+  every group but configuration and status, which misses by up to 14.6 ps in
+  setup and 12.7 ps in hold at ``cfg_stage1_threshold[7]``. The partition's
+  constraints drive its clock pins with a BUFx4 for its own sign-off, while
+  its views are written with the transition budgets of the top's tree (65 ps
+  on ``coreclk``), and we take that as the cause of the 6 ps by which every
+  core-clock group of the partition alone differs. The other 8 ps at that port
+  is not explained yet. The group stays failing in the views check.
+- The partition's shift models are checked through the block only, and the
+  typical corner of every model is compared with the slow one for its arcs
+  only. Flat timing runs at SS and FF.
 - The PDK has no OVERLAP layer, so the block's abstract can't describe its
   L-shaped footprint. No tool judges the PLL's place in the keep-out, and a
   check that takes the block's outline as its footprint flags the PLL as an

@@ -46,6 +46,7 @@ views-derate-1    analysis           n/a        n/a        n/a        n/a      n
 signoff-clean-3   GDS, sign-off      +130.1     0          +9.9       0        0      12,788    1,701
 abstract-1        analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
 repeat-1          partition GDS      n/a        n/a        n/a        n/a      n/a    78,948    n/a
+views-shift-1     analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -89,7 +90,11 @@ same databases as signoff-clean-2, and every step passes. abstract-1 writes
 both abstracts again from those databases with the level's own layers only
 and the PLL corner open, and tries the PLL's placement on a small chip
 database. repeat-1 builds the partition from clean clones of a52fb2c pinned to
-eight CPUs and unpinned, and gets the record's partition both times.
+eight CPUs and unpinned, and gets the record's partition both times. views-shift-1
+writes shift models at both levels from the same databases and compares the
+block's shift models and the partition's own func models with flat timing.
+The block's scan inputs and the partition's configuration inputs miss the
+10 ps.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
@@ -98,7 +103,8 @@ Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
 ``top-route-7.rst``, ``signoff-clean-1.rst``, ``top-route-8.rst``,
 ``signoff-clean-2.rst``, ``views-derate-1.rst``, ``signoff-clean-3.rst``,
-``abstract-1.rst``, ``repeat-1.rst``.
+``abstract-1.rst``, ``repeat-1.rst``,
+``views-shift-1.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png`` and ``layout_top_route.png`` (both from
 signoff-clean-2), ``review_ngen4_keepout.png``.
