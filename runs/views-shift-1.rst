@@ -28,10 +28,9 @@ against flat timing of the partition alone under ``cfr_channel.sdc``. The
 partition's ports are grouped by edge: rx, tx, pm, cfg/stat (which holds the
 registered ``core_rst_n``), scan and the raw ``rx_rst_n``.
 
-The ``model_timing`` macro of the Makefile had been dropped when
-``derate_views`` took the views folder, so ``make views-only`` could not
-measure any figures. It is back, with the views folder and the mode as
-arguments.
+The ``model_timing`` macro and ``derate_views`` take the mode as their last
+argument, func when it is left out, so the top flow's own partition views are
+written as before.
 
 Run
 ---
@@ -158,5 +157,10 @@ Not checked
 * The views were written from the record's databases. The top that will be
   built on the derated partition models needs ``make views-only`` and ``make
   views-check`` again.
-* The abstract sections of the check ran with the script of this branch's
-  base, before the abstract checks of the integration notes were added.
+* The figures above were taken before this branch was rebased onto the
+  abstract work. After the rebase, ``make views-only TOP_THREADS=4`` (27 min
+  41 s) gave the same constraint counts and table moves, and the liberty,
+  pins, abstract and layout sections of the check pass (83 checks, 23 s). The
+  timing section was started again with the new cases first; the partition's
+  figures came out exactly as above, and the block's reports are in
+  ``build/views_check``.
