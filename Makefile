@@ -105,6 +105,11 @@ endef
 # level, database, SDC, macro libraries of the views session, macro libraries
 # for the derated figures, the partition models that carry their own derates,
 # the views folder, and the mode (func when left empty).
+# Input constraints are taken at the transition of a BUFx2, so the models
+# limit the transition at their inputs. 634 ps from a long top wire made the
+# partition's scan input 80 ps optimistic (views-shift-1).
+MODEL_INPUT_TRANSITION = 150
+
 model_timing = VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_OUT=$(4) VIEW_MODE=$(5) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/model_timing.tcl
 
@@ -119,7 +124,7 @@ define derate_views
 	  VIEW_CORNER=$$corner VIEW_MEASURE=derated VIEW_FIGURES=$${work}_derated.txt VIEW_MACRO_LIBS="$(5)" $(6) \
 	    $(call model_timing,$(1),$(2),$(3),$(7),$(or $(8),func)) > $${work}_derated.log 2>&1 && \
 	  $(PYTHON) scripts/derate_model.py --model $$work.lib --figures $${work}_nominal.txt $${work}_derated.txt \
-	    --late $(7)/$$model.lib --early $(7)/$${model}_early.lib \
+	    --late $(7)/$$model.lib --early $(7)/$${model}_early.lib --max-input-transition $(MODEL_INPUT_TRANSITION) \
 	    || { tail -n 5 $${work}_nominal.log $${work}_derated.log; exit 1; }; \
 	done
 endef

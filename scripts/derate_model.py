@@ -62,10 +62,11 @@ def write_numbers(values):
     return ", ".join(f"{value:.5f}" for value in values)
 
 
-def derate(lines, figures, loads, problems):
+def derate(lines, figures, loads, problems, input_transition):
     """The late and the early library, as lists of lines."""
     late, early = [], []
-    pin = direction = related = timing_type = table = None
+    pin = direction = related = timing_type = table = group = None
+    limited = 0
     pin_capacitance = 0.0
     index = None
     replaced = collections.Counter()
@@ -79,15 +80,27 @@ def derate(lines, figures, loads, problems):
         return figures[key]
 
     for line in lines:
-        match = re.match(r'\s*pin\s*\(\s*"?([^")]+)"?\s*\)', line)
-        if match:
-            pin, direction, pin_capacitance = match.group(1), None, 0.0
+        match = re.match(r'\s*(pin|bus)\s*\(\s*"?([^")]+)"?\s*\)', line)
+        if match and match.group(1) == "bus":
+            group = "bus"
+        elif match:
+            pin, direction, pin_capacitance, group = match.group(2), None, 0.0, "pin"
         match = re.match(r"\s*capacitance\s*:\s*([-\d.eE+]+)\s*;", line)
         if match:
             pin_capacitance = float(match.group(1))
-        match = re.match(r"\s*direction\s*:\s*(\w+)\s*;", line)
-        if match:
-            direction = match.group(1)
+        match = re.match(r"(\s*)direction\s*:\s*(\w+)\s*;", line)
+        if match and group == "pin":
+            direction = match.group(2)
+            # The input constraints are scalars, taken at the transition of the
+            # level's input driver, so the model holds them up to this limit only
+            if direction == "input" and input_transition is not None:
+                late.append(line)
+                early.append(line)
+                limit = f"{match.group(1)}max_transition : {input_transition:.4f};\n"
+                late.append(limit)
+                early.append(limit)
+                limited += 1
+                continue
         if re.match(r"\s*timing\s*\(\s*\)", line):
             related = timing_type = None
         match = re.match(r'\s*related_pin\s*:\s*"?([^";]+)"?\s*;', line)
@@ -152,6 +165,7 @@ def derate(lines, figures, loads, problems):
             problems.append(f"{pin}: values of {table} under {timing_type} not handled")
         late.append(f'{head}"{write_numbers(late_values)}"{tail}')
         early.append(f'{head}"{write_numbers(early_values)}"{tail}')
+    replaced["max_transition"] = limited
     return late, early, replaced, largest_move
 
 
@@ -161,6 +175,7 @@ def main():
     parser.add_argument("--figures", required=True, nargs=2, help="nominal and derated figures of flow/model_timing.tcl")
     parser.add_argument("--late", required=True)
     parser.add_argument("--early", required=True)
+    parser.add_argument("--max-input-transition", type=float, help="slew limit for every input pin, in the library's time unit")
     args = parser.parse_args()
 
     figures, loads = read_figures(args.figures)
@@ -170,7 +185,7 @@ def main():
     if len(names) != 1:
         sys.exit(f"derate_model.py: no library line in {args.model}")
     problems = []
-    late, early, replaced, largest_move = derate(lines, figures, loads, problems)
+    late, early, replaced, largest_move = derate(lines, figures, loads, problems, args.max_input_transition)
     for number, line in enumerate(early):
         if re.match(rf"\s*library\s*\(\s*{names[0]}\s*\)", line):
             early[number] = line.replace(names[0], names[0] + "_early", 1)
