@@ -58,21 +58,6 @@ foreach k {0 1 2 3} {
 }
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
-# Hold margin at the pulse SRAMs, in the flow only. Flat timing of the whole
-# block read the hold from a partition's pm_read into a pulse SRAM 14.4 ps worse
-# than sign-off on the partition views (-9.7 against at least +4.7 ps at FF,
-# signoff-clean-1), and the SRAM's own timing rests on a typical-only view. So
-# the flow repairs hold into every SRAM pin with 25 ps more uncertainty than
-# sign-off asks.
-if {$mode eq "flow"} {
-  set srams [get_cells -hierarchical * -filter "ref_name == fakeram7_64x21"]
-  if {[llength $srams] == 0} {
-    error "cfr_top.sdc: no pulse SRAM found for the flow's hold margin"
-  }
-  foreach sram $srams {
-    set_clock_uncertainty -hold 33 [get_pins "[get_full_name $sram]/clk"]
-  }
-}
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
