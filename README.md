@@ -30,8 +30,8 @@ the Gray buses, the clock reports, the outline, scan shift, SLVT share, the
 four-state reset, the link-skew record and the views check.
 
 signoff-clean-3 repeats signoff-clean-2 (commit aa759b8, `runs/signoff-clean-2.rst`)
-exactly: at 8 threads both levels' routed netlists are the same byte for
-byte, and sign-off recorded the same figures. The figures below are quoted
+exactly: both ran at 8 threads pinned to eight CPUs, both levels' routed
+netlists are the same byte for byte, and sign-off recorded the same figures. The figures below are quoted
 from signoff-clean-2 and hold for both. Between the two, 31bb7f0 rewrote the
 hand-off views' timing models. `write_timing_model` leaves the derates out
 and writes one clock-to-output delay, the latest, for both analyses, so the
@@ -43,12 +43,46 @@ with flat timing within 8.4 ps at every port group (`runs/views-derate-1.rst`).
 Release 1.0 is the commit that adds this paragraph. After 31bb7f0 it changes
 only documents and run records.
 
-Open: nothing that sign-off or the own checks judge; `signoff/pending` is
-empty. Weaknesses found and not removed are listed under Open items below:
-the partition views that the top's flow and sign-off read keep one
-clock-to-output delay and constraints without derates, so sign-off of the top on
-them is optimistic on some boundary paths, which flat timing covers, and the
-figures that rest on the SRAM's typical-only view or abstract are estimates.
+Open at release 1.0: nothing that sign-off or the own checks judged. Weaknesses
+found later are listed under Open items below.
+
+**Since release 1.0.** The commits after 76ba549 prepare release 1.1. None
+of them has been through a clean `make signoff` yet, so release 1.0 stays the
+signed-off release, and the targets table below still quotes its build. The
+changes and the runs that show them:
+
+- A build repeats when `NUM_CORES` and `TOP_THREADS` are the same, however
+  many CPUs it can see. OpenROAD's OpenMP pool followed the CPUs in view, and
+  the repair at global route gave other results with another pool size, so an
+  unpinned rebuild of release 1.0 on 15 CPUs built another partition. The
+  Makefile now sets `OMP_NUM_THREADS` from the thread counts. Built from clean
+  clones of a52fb2c, pinned to eight CPUs and unpinned, the partition came out
+  as the record's at global route both times, and the unpinned one went on to
+  give the record's `6_final.v` (`runs/repeat-1.rst`).
+- The top's flow and sign-off read the partition's derated models: the late
+  one at SS and TT and the early one at FF, with no second derate on them
+  (a reason under `[timing]` in `signoff/cfr_top.toml`). Sign-off takes one
+  Liberty per corner, so hold at SS is read on the late model and setup at
+  FF on the early one. Both are optimistic by the spread between the two
+  models, and flat timing of the block, which runs both checks at every
+  corner, covers them.
+- The flow's extra 25 ps of hold uncertainty at the pulse SRAMs is gone. On
+  the derated models a top built without it holds the pm paths at +17.3 ps
+  in flat timing at FF, and sign-off reads them within 3.9 ps of that
+  (top-models-2, `runs/top-models.rst`).
+- Every model limits the transition at its inputs to 150 ps, the range in
+  which its scalar input constraints hold. Nothing had limited it, and the
+  top delivered 646 ps to a partition's `scan_in[0]` unseen by repair and
+  sign-off.
+- The abstracts obstruct the level's own layers only (M1 to M7 and V1 to V6
+  at the top, M1 to M6 in the partition), leave the PLL keep-out open on
+  every layer, and carry `VDD` and `VSS` as power and ground pins on the
+  supply straps. The views check reads them with OpenROAD
+  (`runs/abstract-1.rst`).
+- Shift-mode models of both levels, and a views check that holds the block's
+  shift models and the partition's own func models to flat timing
+  (`runs/views-shift-1.rst`). Two port groups miss the 10 ps and stay
+  failing, with their causes in Open items.
 
 **RTL freeze: commit 19c4bf0**, with later changes in the top only, each for
 a limiting path: the core reset through copy registers of equal depth and
@@ -102,24 +136,32 @@ another run.
 
 ## Open items
 
-`signoff/pending` is empty: nothing that sign-off judges is open, and the
-own checks pass. Weaknesses found are left in place:
+Nothing that sign-off judges is open. `signoff/pending` holds two rows of
+the project's own, the views check's misses below. Weaknesses found are left
+in place:
 
-- The partition's timing views that the top's flow and sign-off read are
-  written by `write_timing_model` as they are: one clock-to-output delay for
-  both analyses, the latest, and constraints that the top's derates do not
-  reach. The top's sign-off on them therefore reads setup into a partition
-  better than flat timing (cfg +39.8 ps, align +88.5 ps) and hold out of it
-  better (pm +11.4 ps, tx +12.2 ps at FF), and the rx budgets count from a
-  different reference (signoff-clean-2, boundary table). The block's flat
-  timing is the check of those paths and passes; the top's flow keeps 25 ps
-  of extra hold margin at the SRAMs for the pm paths. The hand-off models are
-  corrected (views-derate-1); the flow's were left as signed off.
+- Until release 1.1 is built, the build of record's top was made and signed
+  off on the partition's nominal models, one clock-to-output delay for both
+  analyses and no derates. Against flat timing, its sign-off reads setup into
+  a partition better (cfg +39.8 ps, align +88.5 ps) and hold out of it better
+  (pm +11.4 ps, tx +12.2 ps at FF), and the rx budgets count from a different
+  reference (signoff-clean-2, boundary table). Flat timing of the block is the
+  check of those paths and passes. The flow now reads the derated models
+  (see Since release 1.0).
+- The views check fails two port groups on the models of release 1.0's
+  databases (views-shift-1). The block's shift model is 80.1 ps optimistic in
+  setup at `scan_in[3]`, because the top's scan wire gives the partition's
+  first buffer 634 ps of slew, which the scalar input constraints can't
+  follow. The 150 ps input limit of the models now makes the top's flow
+  buffer such wires. The partition's own func model misses by 14.6 ps at
+  `cfg_stage1_threshold[7]`. About 6 ps of that is common to every core-clock
+  group and comes from driving the clock pins with a BUFx4 in the partition's
+  own constraints against the transition budget that its views assume. The
+  other 8 ps is not explained. Both rows stand in `signoff/pending`.
 - The hand-off models' input constraints are scalars taken under a BUFx2
   input transition, and a clock-to-output table is exact only at the
-  constraints' 5 fF load. The partition's own models are checked only
-  through the block, and the typical corner and shift mode are not compared
-  with flat timing.
+  constraints' 5 fF load. The partition's shift models are checked only
+  through the block, and the typical corner only for its arcs.
 - The pulse SRAM has only a typical timing view and an abstract: its timing
   at SS and FF is the typical view derated by 10%, its power is the model's,
   and its cell is empty in the block's GDS.
@@ -172,7 +214,7 @@ Other targets:
 | Target | Does |
 |---|---|
 | `make signoff` | both levels to GDS, the hand-off views, `signoff run --record` at both levels, the own checks, the views check and the link-skew record, each run to the end (about 3 hours on 8 threads) |
-| `make views` | GDS, LEF, Liberty (late and early at three corners, with the derates), netlist, SPEF and each mode's SDC of both levels, in `build/views`, then the views check |
+| `make views` | GDS, LEF, Liberty (late and early at three corners in func and shift, with the derates), netlist, SPEF and each mode's SDC of both levels, in `build/views`, then the views check |
 | `make gray-report` | the top's flat timing in both modes at SS, TT and FF, and `doc/gray_buses.rst` |
 | `make link-skew` | the aligning bench runs in three seeds, and `doc/link_skew.rst` |
 | `make own-checks` | scan shift, SLVT share, flat timing with the Gray buses, clock report with the partition pin budget, outline, reset check |
