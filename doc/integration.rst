@@ -363,7 +363,12 @@ they are read as ``read_liberty -max cfr_top_slow.lib`` and
 ``read_liberty -min cfr_top_slow_early.lib``. The setup and hold constraints
 of the inputs were taken under the BUFx2 input transition of the block's
 constraints, without that driver's own delay, which the chip's timing adds
-into the pin's capacitance.
+into the pin's capacitance. They hold only near that transition, so every
+input pin of a model carries a ``max_transition`` of 150 ps, which the chip's
+repair and timing then keep. The top builds to the same limit at the
+partition's pins. Before it was set, a long scan wire at the top gave a
+partition pin 646 ps of transition, and the model's setup at that input was
+80 ps optimistic (run views-shift-1).
 
 Each mode has its own models, because a Liberty model holds one set of
 constraints. The func models time the block at 1.2288 GHz with the scan chains

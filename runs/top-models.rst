@@ -1,0 +1,78 @@
+The top on the partition's derated models (top-models-1 to top-models-3)
+=========================================================================
+
+Release 1.0's top was built and signed off on the partition's models as
+``write_timing_model`` writes them: one clock-to-output delay for both
+analyses, the latest, and no derate in any arc. Against flat timing that read
+hold out of a partition too kindly (pm +11.4 ps, tx +12.2 ps at FF in
+signoff-clean-2), and the flow carried 25 ps of extra hold uncertainty at the
+pulse SRAMs to cover the pm paths. These three builds give the top's flow and
+sign-off the derated models of the hand-off instead, and show whether the
+SRAM margin is still needed.
+
+Changes
+-------
+
+- The top's views folder gets the partition's late and early models, made
+  by ``flow/model_timing.tcl`` and ``scripts/derate_model.py`` from the
+  routed partition as for the hand-off (``flow/top.mk``). The flow reads the
+  late model at SS and the early one at FF; sign-off reads the late one at
+  SS and TT and the early one at FF.
+- The top's constraints set a derate of 1.0 on the ``cfr_channel`` cells, so
+  the partition's own 5% derates, already in the arcs, are not applied twice.
+  Sign-off's sdc check wants a reason for instance derates under 5%, which
+  stands under ``[timing]`` in ``signoff/cfr_top.toml``. Without it, the
+  check fails (``derate/func: cfr_channel -early, cfr_channel -late: under
+  5%``), and with it, it passes (probe on signoff-clean-3's databases).
+- top-models-2 and top-models-3 leave out the 25 ps of hold uncertainty at
+  the SRAM clock pins.
+- top-models-3 also has the models' 150 ps transition limit at their inputs.
+
+All three start from synthesis on the routed partition of record
+(signoff-clean-3) at 4 to 8 threads, each in its own work folder.
+
+=============== ================= ============== =============== ===============
+Build           Partition models  SRAM margin    Partition LEF   Input limit
+=============== ================= ============== =============== ===============
+top-models-1    derated           25 ps          release 1.0     none
+top-models-2    derated           none           abstract-1      none
+top-models-3    derated           none           abstract-1      150 ps
+=============== ================= ============== =============== ===============
+
+Results
+-------
+
+Boundary table of top-models-2 (``scripts/boundary_timing.tcl``: the top on
+the models, as sign-off reads it, against flat timing of both netlists),
+slack in ps, setup at SS and hold at FF:
+
+======= ====== ====== ======= ======= ====== ======= ======= ======
+Group   Mode   Pins   Views   Flat    Diff   Views   Flat    Diff
+                      SS      SS             FF      FF
+======= ====== ====== ======= ======= ====== ======= ======= ======
+rx      func   268    282.3   183.9   +98.4  55.4    109.2   -53.8
+tx      func   264    171.5   168.8   +2.7   49.8    48.1    +1.7
+pm      func   224    388.8   393.5   -4.7   21.2    17.3    +3.9
+align   func   12     281.6   221.3   +60.3  92.2    115.2   -23.0
+cfg     func   208    313.5   276.7   +36.8  21.8    26.4    -4.6
+stat    func   56     395.4   399.3   -3.9   23.8    19.8    +4.0
+scan    shift  48     3367.1  1016.5  +2351  39.7    41.7    -2.0
+======= ====== ====== ======= ======= ====== ======= ======= ======
+
+With the SRAM margin (top-models-1, release 1.0's partition abstract), the
+same table reads pm -4.8 ps at SS and -4.9 ps at FF (views +30.3, flat +35.2),
+tx -2.5 and +5.0, stat -3.4 and +3.4, and rx, align, cfg and scan as above
+within 7 ps. The margin bought 18 ps of pm hold and cost 660 repair buffers:
+
+=============== ================= ================ ==============
+Build           pm hold, flat FF  Repair buffers   Top cells
+=============== ================= ================ ==============
+top-models-1    +35.2 ps          5,011            13,144
+top-models-2    +17.3 ps          4,351            12,422
+=============== ================= ================ ==============
+
+Hold out of a partition now agrees with flat timing within 4 ps (tx, pm,
+stat), against 9 to 12 ps on the nominal models of signoff-clean-2. The pm
+paths hold at +17.3 ps in flat timing at FF without the SRAM margin, and
+sign-off's reading (+21.2 ps) is 3.9 ps kinder than that, so the margin is
+not needed and is gone from the constraints.
