@@ -514,17 +514,21 @@ back and with the clock pins' transition budget from the partition's
 constraints (65 ps coreclk, 25 ps rxclk), so that their clock latency and
 pin load agree with flat timing (views-flat-1). The top's own clock report
 checks the budget at every partition clock pin. A view as
-``write_timing_model`` writes it still has one clock-to-output delay for
-both analyses, the latest, and constraints that the top's derates do not
-reach, so the top's sign-off on the views reads setup into a partition up
-to 89 ps better, and hold out of it 11 to 12 ps better, than flat timing
-(signoff-clean-2, boundary table).
-The block's flat timing in both modes and every corner is the check of those
-paths, and the top's flow keeps 25 ps of extra hold margin at the SRAMs,
-whose inputs come from the partitions. The hand-off models of both levels
-carry the derates in every arc and have an early library for hold
-(views-derate-1). The flow's own views stay as written, because the top's
-constraints derate them.
+``write_timing_model`` writes it has one clock-to-output delay for both
+analyses, the latest, and constraints that the top's derates do not reach.
+On such views the top's sign-off read setup into a partition up to 89 ps
+better, and hold out of it 11 to 12 ps better, than flat timing
+(signoff-clean-2, boundary table), and the flow kept 25 ps of extra hold
+margin at the SRAMs, whose inputs come from the partitions.
+
+The top therefore reads the partition's derated models, the late one at SS
+and TT and the early one at FF, and derates them no further. Hold out of a
+partition then agrees with flat timing within 4 ps, and the pm paths hold at
++17.3 ps in flat timing without the SRAM margin, which is gone
+(top-models-2). The models limit the transition at their inputs to 150 ps,
+so the top's repair keeps its long wires into the partitions inside the
+range where the models' input constraints hold. The block's flat timing in
+both modes and every corner stays the check of the boundary paths.
 
 In the routed top of record (signoff-clean-2), flat timing puts every
 coreclk register and SRAM of the block between 386.8 and 449.4 ps at SS,
