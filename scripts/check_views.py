@@ -191,12 +191,41 @@ def write_wrapper(level, netlist, path):
         stream.write("\n".join(lines) + "\n")
 
 
-def write_model_sdc(source, path):
-    """The level's SDC without the exceptions and the clock uncertainty on its internal pins,
+def write_if_changed(path, lines):
+    """Leaves an unchanged file alone, so that a session's report can be reused."""
+    text = "".join(lines)
+    if os.path.isfile(path) and open(path).read() == text:
+        return
+    with open(path, "w") as stream:
+        stream.write(text)
+
+
+def views_sdc_lines(source):
+    """The level's SDC as its views are written and measured: clock ports without a
+    driving cell, at their transition budgets, and the data inputs behind the SDC's
+    driving cell, as flow/model_timing.tcl takes the input constraints."""
+    kept = []
+    data_drivers = clock_drivers = 0
+    for line in open(source):
+        if re.match(r"\s*set_driving_cell\b", line):
+            if re.search(r"\[all_inputs -no_clocks\]\s*$", line):
+                data_drivers += 1
+            else:
+                clock_drivers += 1
+                line = "# left out, as in the views: " + line.lstrip()
+        kept.append(line)
+    if data_drivers != 1 or clock_drivers == 0:
+        raise ValueError(f"{source}: expected one driving cell for the data inputs and one or more for the clocks, "
+                         f"found {data_drivers} and {clock_drivers}")
+    return kept
+
+
+def write_model_sdc(lines, source, path):
+    """The views' SDC without the exceptions and the clock uncertainty on internal pins,
     which the model can't hold."""
     kept = []
     dropped = 0
-    for number, line in enumerate(open(source), 1):
+    for number, line in enumerate(lines, 1):
         if "get_pins" in line:
             if (not re.match(r"\s*set_(max_delay|false_path|multicycle_path|clock_uncertainty)\b", line)
                     or line.rstrip().endswith("\\")):
@@ -204,8 +233,7 @@ def write_model_sdc(source, path):
             dropped += 1
             continue
         kept.append(line)
-    with open(path, "w") as stream:
-        stream.writelines(kept)
+    write_if_changed(path, kept)
     return dropped
 
 
@@ -306,16 +334,24 @@ def check_level_timing(args, checks, level, mode):
     os.makedirs(work, exist_ok=True)
     wrapper = os.path.join(work, f"{level}_wrapper.v")
     model_sdc = os.path.join(work, f"{level}_model.sdc")
+    flat_sdc = os.path.join(work, f"{level}_flat.sdc")
     write_wrapper(level, netlist, wrapper)
-    dropped = write_model_sdc(sdc, model_sdc)
+    # Both sides time the level as its views were written. The views session
+    # drives the clock ports at the SDC's transition budgets (at zero where it
+    # has none), without the driving cell of the level's own sign-off, which
+    # would start the flat clock differently from the model's.
+    views_lines = views_sdc_lines(sdc)
+    write_if_changed(flat_sdc, views_lines)
+    dropped = write_model_sdc(views_lines, sdc, model_sdc)
     print(f"  note model SDC: {dropped} exceptions on internal pins left out")
+    print(f"  note both sides without the clock ports' driving cells, as the views are written")
 
     flat_environment = {
         "FLAT_OUT": work, "CHANNEL_NETLIST": channel_views[0], "CHANNEL_SPEF": channel_views[1],
-        "CHANNEL_SDC": channel_sdc,
+        "CHANNEL_SDC": flat_sdc if level == "cfr_channel" else channel_sdc,
     }
     if level == "cfr_top":
-        flat_environment.update(FLAT_LEVEL="top", TOP_NETLIST=netlist, TOP_SPEF=spef, TOP_SDC=sdc)
+        flat_environment.update(FLAT_LEVEL="top", TOP_NETLIST=netlist, TOP_SPEF=spef, TOP_SDC=flat_sdc)
     else:
         flat_environment.update(FLAT_LEVEL="channel")
     for corner in args.corners:
@@ -326,7 +362,7 @@ def check_level_timing(args, checks, level, mode):
                        "VIEWS_WRAPPER": wrapper, "VIEWS_SDC": model_sdc},
                       fingerprint([liberty, early, model_sdc, wrapper] + scripts[:1])),
             "flat": (dict(flat_environment, FLAT_CORNER=corner),
-                     fingerprint(netlists + [sdc, channel_sdc] + scripts)),
+                     fingerprint(netlists + [flat_sdc, channel_sdc] + scripts)),
         }
         figures = {}
         for side, (environment, key) in sessions.items():
