@@ -112,8 +112,50 @@ proc data_start { port path transition min_max } {
       error "model_timing.tcl: a path from [get_full_name $port] starts at [get_full_name [lindex $pins end]]"
     }
     set pin [lindex $pins end-1]
+    set arrival [pin_arrival $pin $transition $min_max $clock]
+    dict set ::wire_starts [list [get_full_name $port] $transition $min_max $clock] [list $pin $arrival]
+    return $arrival
   }
   return [pin_arrival $pin $transition $min_max $clock]
+}
+
+# Derated input figures from the port under a lumped load. A chip's STA drives
+# the model's pin capacitance, which holds the wire inside, as one lumped load,
+# and the SDC's driver is slower into the wire's RC (8 ps into 2 kOhm and
+# 10.5 fF at cfg_stage1_threshold[7], SS). Each port's net is lumped at its
+# total capacitance after every other figure is taken, and the difference of
+# the two starts goes into the port's setup and hold figures.
+proc lumped_start_shifts {} {
+  set shifts {}
+  array set no_keys {}
+  set scene [sta::parse_scene_or_default no_keys]
+  foreach port_name [lsort -unique [lmap key [dict keys $::wire_starts] {lindex $key 0}]] {
+    set net [get_nets -quiet $port_name]
+    if { [llength $net] != 1 } {
+      error "model_timing.tcl: no net $port_name at its port"
+    }
+    set capacitance [$net capacitance $scene max]
+    sta::set_pi_model $port_name [sta::capacitance_sta_ui $capacitance] 0 0
+    foreach load [get_pins -quiet -of_objects $net] {
+      if { [$load is_load] } {
+        sta::set_elmore $port_name [get_full_name $load] 0
+      }
+    }
+  }
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  dict for {key start} $::wire_starts {
+    lassign $key port_name transition min_max clock
+    lassign $start pin wire_start
+    set lumped [pin_arrival $pin $transition $min_max $clock]
+    set shift [expr { $wire_start - $lumped }]
+    set short [list $port_name $transition $min_max]
+    if { [dict exists $shifts $short] && abs([dict get $shifts $short] - $shift) > 0.05e-12 } {
+      error "model_timing.tcl: $port_name $transition $min_max starts differ by launching clock"
+    }
+    dict set shifts $short $shift
+  }
+  return $shifts
 }
 
 proc pin_arrival { pin transition min_max clock } {
@@ -227,6 +269,8 @@ proc clock_figures {} {
 }
 
 proc measure { label stream } {
+  set ::wire_starts {}
+  set inputs {}
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
   set clock_ports {}
@@ -242,7 +286,7 @@ proc measure { label stream } {
     }
     if { $direction eq "input" } {
       dict for {key value} [input_figures $port] {
-        puts $stream "$label input $port_name $key [ps $value]"
+        dict set inputs [list $port_name {*}$key] $value
       }
     } elseif { $direction eq "output" } {
       dict for {key value} [output_figures $port] {
@@ -257,6 +301,21 @@ proc measure { label stream } {
   }
   dict for {key value} [clock_figures] {
     puts $stream "$label clock $key [ps $value]"
+  }
+
+  # Input figures last, once the clock figures are taken on the extracted nets
+  set shifts [expr { $label eq "derated" ? [lumped_start_shifts] : {} }]
+  dict for {key value} $inputs {
+    lassign $key port_name clock transition check
+    set min_max [expr { $check eq "setup" ? "max" : "min" }]
+    if { $label eq "derated" } {
+      if { ![dict exists $shifts [list $port_name $transition $min_max]] } {
+        error "model_timing.tcl: no lumped start for $port_name $transition $min_max"
+      }
+      set shift [dict get $shifts [list $port_name $transition $min_max]]
+      set value [expr { $check eq "setup" ? $value + $shift : $value - $shift }]
+    }
+    puts $stream "$label input $port_name $clock $transition $check [ps $value]"
   }
   puts $stream "$label ports $ports"
 }
