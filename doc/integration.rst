@@ -362,13 +362,17 @@ the late library and the earliest in the early one. In OpenSTA, for example,
 they are read as ``read_liberty -max cfr_top_slow.lib`` and
 ``read_liberty -min cfr_top_slow_early.lib``. The setup and hold constraints
 of the inputs were taken under the BUFx2 input transition of the block's
-constraints, without that driver's own delay, which the chip's timing adds
-into the pin's capacitance. They hold only near that transition, so every
-input pin of a model carries a ``max_transition`` of 150 ps, which the chip's
-repair and timing then keep. The top builds to the same limit at the
-partition's pins. Before it was set, a long scan wire at the top gave a
-partition pin 646 ps of transition, and the model's setup at that input was
-80 ps optimistic (run views-shift-1).
+constraints, without that driver's delay into the pin's capacitance, which
+the chip's timing adds. Each pin's capacitance holds the wire inside as a
+lumped load, and a driver is slower into that wire's RC, so the difference
+for a BUFx2 is kept in the constraints (up to 7.9 ps at SS on the
+partition's longest configuration input wires, run views-cfg-1). The
+constraints hold only near that transition, so every input pin of a model
+carries a ``max_transition`` of 150 ps, which the chip's repair and timing
+then keep. The top builds to the same limit at the partition's pins. Before
+it was set, a long scan wire at the top gave a partition pin 646 ps of
+transition, and the model's setup at that input was 80 ps optimistic (run
+views-shift-1).
 
 Each mode has its own models, because a Liberty model holds one set of
 constraints. The func models time the block at 1.2288 GHz with the scan chains
@@ -398,6 +402,13 @@ handed-off netlists and SPEF at every port, at SS and FF, within 10 ps:
 - the block's func and shift models against flat timing of the whole block;
 - the partition's func models against flat timing of the partition alone,
   under its own constraints.
+
+Both sides read the level's constraints as its views were written. The clock
+ports have no driving cell and take the transition budgets of the SDC (65 ps
+on the partition's ``coreclk``, 25 ps on ``rxclk``, an ideal edge at the top),
+and the data inputs stay behind the SDC's BUFx2. The BUFx4 that drives the
+clock ports for a level's own sign-off would start the flat clock differently
+from the model's, by 6.7 ps on the partition's core clock at SS.
 
 For each port group (the links, the outputs, the register port, SYSREF and
 scan at the top, and the link, output, pulse memory, configuration and status
@@ -443,14 +454,12 @@ Estimates and open items
   input constraints are scalars taken at a BUFx2's transition, so neither
   model can follow that slew. The views check keeps this group failing, and
   shift timing of the scan inputs must come from the netlist.
-- The partition's own func models agree with its flat timing within 6.7 ps at
-  every group but configuration and status, which misses by up to 14.6 ps in
-  setup and 12.7 ps in hold at ``cfg_stage1_threshold[7]``. The partition's
-  constraints drive its clock pins with a BUFx4 for its own sign-off, while
-  its views are written with the transition budgets of the top's tree (65 ps
-  on ``coreclk``), and we take that as the cause of the 6 ps by which every
-  core-clock group of the partition alone differs. The other 8 ps at that port
-  is not explained yet. The group stays failing in the views check.
+- The partition's own func models agree with its flat timing within 0.1 ps
+  at every port group at SS and FF (run views-cfg-1). Only its SS and FF func
+  models were written again with the present scripts. Its typical and shift
+  models and every model of the block need ``make views-only`` and ``make
+  views-check`` again. The block's func case passes at SS with the present
+  check on its older models.
 - The partition's shift models are checked through the block only, and the
   typical corner of every model is compared with the slow one for its arcs
   only. Flat timing runs at SS and FF.

@@ -47,6 +47,7 @@ signoff-clean-3   GDS, sign-off      +130.1     0          +9.9       0        0
 abstract-1        analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
 repeat-1          partition GDS      n/a        n/a        n/a        n/a      n/a    78,948    n/a
 views-shift-1     analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
+views-cfg-1       analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -94,7 +95,9 @@ eight CPUs and unpinned, and gets the record's partition both times. views-shift
 writes shift models at both levels from the same databases and compares the
 block's shift models and the partition's own func models with flat timing.
 The block's scan inputs and the partition's configuration inputs miss the
-10 ps.
+10 ps. views-cfg-1 finds the causes of the partition's miss, the clock drive
+in the check's framing and the input wire's RC in the model, and brings the
+partition's func models within 0.1 ps of its flat timing.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
@@ -104,7 +107,7 @@ and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
 ``top-route-7.rst``, ``signoff-clean-1.rst``, ``top-route-8.rst``,
 ``signoff-clean-2.rst``, ``views-derate-1.rst``, ``signoff-clean-3.rst``,
 ``abstract-1.rst``, ``repeat-1.rst``,
-``views-shift-1.rst``.
+``views-shift-1.rst``, ``views-cfg-1.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png`` and ``layout_top_route.png`` (both from
 signoff-clean-2), ``review_ngen4_keepout.png``.

@@ -81,8 +81,13 @@ changes and the runs that show them:
   (`runs/abstract-1.rst`).
 - Shift-mode models of both levels, and a views check that holds the block's
   shift models and the partition's own func models to flat timing
-  (`runs/views-shift-1.rst`). Two port groups miss the 10 ps and stay
-  failing, with their causes in Open items.
+  (`runs/views-shift-1.rst`). The block's scan inputs miss the 10 ps and
+  stay failing, with their cause in Open items.
+- The views check times both sides with the clock ports at the transition
+  budgets that the views are written with, and the models keep a BUFx2's
+  extra delay into each input wire's RC in their input constraints. The
+  partition's func models now agree with its flat timing within 0.1 ps
+  (`runs/views-cfg-1.rst`).
 
 **RTL freeze: commit 19c4bf0**, with later changes in the top only, each for
 a limiting path: the core reset through copy registers of equal depth and
@@ -148,16 +153,16 @@ in place:
   reference (signoff-clean-2, boundary table). Flat timing of the block is the
   check of those paths and passes. The flow now reads the derated models
   (see Since release 1.0).
-- The views check fails two port groups on the models of release 1.0's
+- The views check fails one port group on the models of release 1.0's
   databases (views-shift-1). The block's shift model is 80.1 ps optimistic in
   setup at `scan_in[3]`, because the top's scan wire gives the partition's
   first buffer 634 ps of slew, which the scalar input constraints can't
   follow. The 150 ps input limit of the models now makes the top's flow
-  buffer such wires. The partition's own func model misses by 14.6 ps at
-  `cfg_stage1_threshold[7]`. About 6 ps of that is common to every core-clock
-  group and comes from driving the clock pins with a BUFx4 in the partition's
-  own constraints against the transition budget that its views assume. The
-  other 8 ps is not explained. Both rows stand in `signoff/pending`.
+  buffer such wires. The row stands in `signoff/pending`. The partition's
+  own func models, which missed by 14.6 ps at `cfg_stage1_threshold[7]`, pass
+  within 0.1 ps at SS and FF once written with the present scripts
+  (views-cfg-1). Their typical and shift models and the block's models have
+  not been written again with them.
 - The hand-off models' input constraints are scalars taken under a BUFx2
   input transition, and a clock-to-output table is exact only at the
   constraints' 5 fF load. The partition's shift models are checked only
