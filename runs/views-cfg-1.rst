@@ -93,8 +93,10 @@ models. Flat worst slacks in the new frame are 147.9 ps (setup) and 40.0 ps
 (hold) for cfg/stat at SS, against 144.6 and 36.8 ps with the BUFx4.
 
 The block's func case was run once with the new framing on the views of
-views-shift-1 (the block's models not rewritten). Every group passes at SS,
-the largest difference being 8.7 ps at ``reg_req`` (8.4 ps before).
+views-shift-1, whose block models were not written again. It passes at SS and
+FF, within 8.7 ps at every group (``reg_req``, setup at SS), against 8.4 ps
+with the old framing. The link groups come within 5.2 ps and the outputs
+within 7.9 ps.
 
 Seen to fail
 ------------
@@ -115,5 +117,4 @@ Not checked
   these scripts.
 * The views of views-shift-1 predate the 150 ps input transition limit, which
   the rewritten models carry. The limit does not enter the timing comparison.
-* The block's shift case and its FF func case were not run with the new
-  framing in this run.
+* The block's shift case was not run with the new framing in this run.
