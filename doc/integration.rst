@@ -458,8 +458,9 @@ Estimates and open items
   at every port group at SS and FF (run views-cfg-1). Only its SS and FF func
   models were written again with the present scripts. Its typical and shift
   models and every model of the block need ``make views-only`` and ``make
-  views-check`` again. The block's func case passes within 8.7 ps at SS and
-  FF with the present check on its older models.
+  views-check`` again. With the present check on its older models, the
+  block's func case passes within 8.7 ps at SS and FF, and its shift case
+  within 8.7 ps at every group but scan.
 - The partition's shift models are checked through the block only, and the
   typical corner of every model is compared with the slow one for its arcs
   only. Flat timing runs at SS and FF.

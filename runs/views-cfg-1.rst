@@ -96,7 +96,11 @@ The block's func case was run once with the new framing on the views of
 views-shift-1, whose block models were not written again. It passes at SS and
 FF, within 8.7 ps at every group (``reg_req``, setup at SS), against 8.4 ps
 with the old framing. The link groups come within 5.2 ps and the outputs
-within 7.9 ps.
+within 7.9 ps. The block's shift case on the same views passes within 8.7 ps
+at every group but scan, which still misses at ``scan_in[3]`` by 83.3 ps in
+setup and 73.6 ps in hold at SS and by 70.1 and 28.7 ps at FF (80.1, 68.7,
+68.9 and 26.9 ps with the old framing). That miss and its cause stay as
+views-shift-1 gives them.
 
 Seen to fail
 ------------
@@ -117,4 +121,3 @@ Not checked
   these scripts.
 * The views of views-shift-1 predate the 150 ps input transition limit, which
   the rewritten models carry. The limit does not enter the timing comparison.
-* The block's shift case was not run with the new framing in this run.
