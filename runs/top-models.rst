@@ -76,3 +76,48 @@ stat), against 9 to 12 ps on the nominal models of signoff-clean-2. The pm
 paths hold at +17.3 ps in flat timing at FF without the SRAM margin, and
 sign-off's reading (+21.2 ps) is 3.9 ps kinder than that, so the margin is
 not needed and is gone from the constraints.
+
+top-models-3
+------------
+
+With the 150 ps limit at the partitions' inputs, the ECO's first round found
+155 slews to repair (against 199 in top-models-2) and 14 hold misses, and the
+later rounds none. The top has 12,548 cells, 4,496 of them repair buffers
+(4,351 in top-models-2). The boundary table on its databases:
+
+======= ====== ====== ======= ======= ====== ======= ======= ======
+Group   Mode   Pins   Views   Flat    Diff   Views   Flat    Diff
+                      SS      SS             FF      FF
+======= ====== ====== ======= ======= ====== ======= ======= ======
+rx      func   268    282.2   183.9   +98.3  55.4    109.2   -53.8
+tx      func   264    171.2   180.5   -9.3   64.4    52.5    +11.9
+pm      func   224    404.9   411.9   -7.0   23.7    19.9    +3.8
+align   func   12     186.1   173.3   +12.8  80.2    88.6    -8.4
+cfg     func   208    333.0   313.2   +19.8  26.6    31.0    -4.4
+stat    func   56     377.9   384.1   -6.2   20.9    16.8    +4.1
+scan    shift  48     3331.8  960.4   +2371  26.6    36.8    -10.2
+======= ====== ====== ======= ======= ====== ======= ======= ======
+
+The limit took the slews at the partitions' configuration and alignment pins
+below 150 ps, and setup into a partition moved toward flat timing: align from
++60.3 to +12.8 ps and cfg from +36.8 to +19.8 ps. The groups still over 10 ps,
+and their causes:
+
+- rx: the top has no register on the link clocks, so on the models a link
+  budget counts from the ideal edge, and in flat timing from the mean arrival
+  at the partition's link flops (about 96 ps at SS). The same frame gives the
+  hold difference. This belongs to the top's constraints on an abstract.
+- align and cfg setup: the model puts every partition flop at one clock
+  latency (``max_clock_tree_path``, 208.7 ps at SS), while the flops that
+  capture these inputs sit from 169.7 ps up in flat timing. The models of
+  this build also lack the input wire's RC in their constraints, 7.9 ps at
+  the worst configuration input (views-cfg-1 adds it).
+- tx hold at FF (``tx3_data[37]``): a clock-to-output table is exact at the
+  constraints' 5 fF load, and elsewhere keeps the slope of
+  ``write_timing_model``, which lumps the partition's own output wire into
+  the pin. The top loads this pin with more than 5 fF.
+- scan: sign-off reads one Liberty per corner, the func model, in shift too,
+  and that model has no arcs from ``scan_en``. Shift hold agrees within
+  10.2 ps.
+
+Flat timing of the block is the check of these paths.
