@@ -121,3 +121,39 @@ and their causes:
   10.2 ps.
 
 Flat timing of the block is the check of these paths.
+
+Sign-off of top-models-3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/cfr_top.toml`` on its databases, with the partition's
+own run of signoff-clean-3 beside it for the levels check, fails on one
+electrical item and passes the other 29 checks, the macros check with the
+new partition abstract and the record check against release 1.0's figures
+among them::
+
+  FAIL  electrical   11 of 13 items passed, 38 s
+          fail slew/func/SS: 1 pins over; worst channel_split_466/A 0.3333 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst channel_split_466/A 0.3333 ns (at most 0.32)
+  SIGNOFF FAIL cfr_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+The net is ``net5960``, 38.7 fF from a BUFx2 in LVT (``wire5961``) to two
+channel-foot buffers 143 um and 35 um away. The ECO's last round found no
+slew, and the route after it made this net longer than the round had
+extracted it. This is the weakness that the README lists for every ECO round,
+met here for the second time (signoff-clean-1 had two such slews). It is left
+open for release 1.1, which needs a step after the last route that repairs
+what that route broke without routing everything again.
+
+=================================== =============== =============== ===============
+Figure                              signoff-clean-2 top-models-2    top-models-3
+=================================== =============== =============== ===============
+Top setup, SS (ps)                  +130.1          +46.0           +129.8
+Top hold, FF (ps)                   +9.9            +14.4           +12.8
+Flat setup and hold, func (ps)      +22.3, +9.0     +22.3, +9.0     +22.3, +9.0
+Top cells                           12,788          12,422          12,548
+Worst slew, SS (ps)                 under 320       under 320       333.3
+=================================== =============== =============== ===============
+
+top-models-2's sign-off ran without the partition's own run beside it, so
+its levels and power figures are not comparable, and its record check failed
+on those. Its setup figure is a path into a partition on the derated model.
