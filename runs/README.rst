@@ -48,6 +48,9 @@ abstract-1        analysis           n/a        n/a        n/a        n/a      n
 repeat-1          partition GDS      n/a        n/a        n/a        n/a      n/a    78,948    n/a
 views-shift-1     analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
 views-cfg-1       analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
+top-models-1      GDS, analysis      n/a        n/a        n/a        0        n/a    13,144    n/a
+top-models-2      GDS, sign-off      +46.0      0          +14.4      0        0      12,422    1,679
+top-models-3      GDS, sign-off      +129.8     0          +12.8      0        0      12,548    1,691
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -97,7 +100,11 @@ block's shift models and the partition's own func models with flat timing.
 The block's scan inputs and the partition's configuration inputs miss the
 10 ps. views-cfg-1 finds the causes of the partition's miss, the clock drive
 in the check's framing and the input wire's RC in the model, and brings the
-partition's func models within 0.1 ps of its flat timing.
+partition's func models within 0.1 ps of its flat timing. top-models-1 to
+top-models-3 build the top on the partition's derated models: with the SRAM
+hold margin, without it, and without it with the models' input transition
+limit. top-models-3 failed sign-off on one slew after the last route and
+passed the other 29 checks.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
@@ -107,7 +114,8 @@ and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
 ``top-route-7.rst``, ``signoff-clean-1.rst``, ``top-route-8.rst``,
 ``signoff-clean-2.rst``, ``views-derate-1.rst``, ``signoff-clean-3.rst``,
 ``abstract-1.rst``, ``repeat-1.rst``,
-``views-shift-1.rst``, ``views-cfg-1.rst``.
+``views-shift-1.rst``, ``views-cfg-1.rst``, ``top-models.rst`` (top-models-1
+to top-models-3).
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png`` and ``layout_top_route.png`` (both from
 signoff-clean-2), ``review_ngen4_keepout.png``.
