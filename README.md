@@ -69,7 +69,10 @@ changes and the runs that show them:
 - The flow's extra 25 ps of hold uncertainty at the pulse SRAMs is gone. On
   the derated models a top built without it holds the pm paths at +17.3 ps
   in flat timing at FF, and sign-off reads them within 3.9 ps of that
-  (top-models-2, `runs/top-models.rst`).
+  (top-models-2, `runs/top-models.rst`). Hold out of a partition now agrees
+  with flat timing within 4 ps (tx, pm, stat), against 9 to 12 ps before.
+  The groups still over 10 ps in the boundary table (rx, align and cfg setup,
+  tx hold in top-models-3, scan) have their causes in that record.
 - Every model limits the transition at its inputs to 150 ps, the range in
   which its scalar input constraints hold. Nothing had limited it, and the
   top delivered 646 ps to a partition's `scan_in[0]` unseen by repair and
@@ -178,8 +181,13 @@ in place:
   (top, at a BUFx2 clock balance buffer); sign-off judges clock slew only at
   register pins, where it is 25.6 and 32.5 ps.
 - Each ECO round routes every signal net again, so the route after the last
-  round is judged only by sign-off; it found nothing in signoff-clean-2, and
-  in signoff-clean-1 it found two slews (the margin was then 20%).
+  round is judged only by sign-off. It found nothing in signoff-clean-2, two
+  slews in signoff-clean-1 (the margin was then 20%), and one in
+  top-models-3, the top built on the derated models: 333.3 ps against 320 at
+  `channel_split_466/A`, whose net the last route made longer than the round
+  had extracted it (`runs/top-models.rst`). That build passed the other 29
+  checks of sign-off. Release 1.1 needs a step after the last route that
+  repairs such a net without routing everything again.
 - The flow's own `make lvs` is not used (it fails as installed); sign-off's
   LVS traces the GDS's metal and vias to the cells' pins.
 - The link-skew record runs on RTL only, as `doc/link_skew.rst` states; its
