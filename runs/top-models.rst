@@ -158,4 +158,4 @@ top-models-2's sign-off ran without the partition's own run beside it, so
 its levels and power figures are not comparable, and its record check failed
 on those. Its worst setup path lies inside the top, from
 ``u_reg_bridge.command_addr[4]`` to ``u_core_regs.column_channel[1]``, and
-came out 84 ps shorter of slack than in the other builds.
+had 84 ps less slack than in the other builds.

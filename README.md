@@ -69,8 +69,9 @@ changes and the runs that show them:
 - The flow's extra 25 ps of hold uncertainty at the pulse SRAMs is gone. On
   the derated models a top built without it holds the pm paths at +17.3 ps
   in flat timing at FF, and sign-off reads them within 3.9 ps of that
-  (top-models-2, `runs/top-models.rst`). Hold out of a partition now agrees
-  with flat timing within 4 ps (tx, pm, stat), against 9 to 12 ps before.
+  (top-models-2, `runs/top-models.rst`). In that build hold out of a
+  partition agrees with flat timing within 4 ps (tx, pm, stat), against 9 to
+  12 ps on the nominal models.
   The groups still over 10 ps in the boundary table (rx, align and cfg setup,
   tx hold in top-models-3, scan) have their causes in that record.
 - Every model limits the transition at its inputs to 150 ps, the range in
