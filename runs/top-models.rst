@@ -80,6 +80,11 @@ not needed and is gone from the constraints.
 top-models-3
 ------------
 
+.. image:: layout_top_models_3.png
+
+The routed top of top-models-3 on M2 to M4, drawn from its final database by
+``scripts/layout_picture.py`` with the partitions as their abstracts.
+
 With the 150 ps limit at the partitions' inputs, the ECO's first round found
 155 slews to repair (against 199 in top-models-2) and 14 hold misses, and the
 later rounds none. The top has 12,548 cells, 4,496 of them repair buffers
