@@ -438,29 +438,24 @@ Estimates and open items
   block's GDS holds an empty ``fakeram7_64x21`` cell at each of the eight
   places, which the views check allows with that reason and reports. The chip
   team must merge the SRAM's own layout before any chip-level DRC or LVS.
-- The block's func models agree with flat timing within 8.4 ps at every port
-  group at SS and FF, and its shift models within 8.4 ps at every group but
-  scan (views of signoff-clean-3's databases at the commit of run
-  views-shift-1, ``runs/views-shift-1.rst``). A clock-to-output table is exact
-  at the constraints' 5 fF load. At other loads it keeps the slope of the
-  table that ``write_timing_model`` wrote, which lumps the wire inside to the
-  pin into the pin's capacitance (up to 16.5 ps of delay on ``scan_out[7]`` at
-  that load). Input constraints are scalars, so a driver much weaker than a
-  BUFx2 makes them optimistic.
-- The block's shift models miss the 10 ps at the scan inputs of the link
-  chains, by up to 80.1 ps in setup and 68.7 ps in hold at ``scan_in[3]`` (SS).
-  The top reaches each partition's ``scan_in[0]`` on one long wire, and at
-  ``u_ch3`` the partition's first buffer sees 634 ps of slew. The partition's
-  input constraints are scalars taken at a BUFx2's transition, so neither
-  model can follow that slew. The views check keeps this group failing, and
-  shift timing of the scan inputs must come from the netlist.
-- The partition's own func models agree with its flat timing within 0.1 ps
-  at every port group at SS and FF (run views-cfg-1). Only its SS and FF func
-  models were written again with the present scripts. Its typical and shift
-  models and every model of the block need ``make views-only`` and ``make
-  views-check`` again. With the present check on its older models, the
-  block's func case passes within 8.7 ps at SS and FF, and its shift case
-  within 8.7 ps at every group but scan.
+- On the databases of top-models-3 (the top built on the partition's derated
+  models, ``runs/top-models.rst``), with the present scripts, the views check
+  passes every section but one port group. The block's func models agree with
+  flat timing within 7.9 ps at every port group at SS and FF, its shift
+  models within 7.8 ps at every group but scan, and the partition's own func
+  models within 0.1 ps. A clock-to-output table is exact at the constraints'
+  5 fF load. At other loads it keeps the slope of the table that
+  ``write_timing_model`` wrote, which lumps the wire inside to the pin into
+  the pin's capacitance (up to 16.5 ps of delay on ``scan_out[7]`` at that
+  load).
+- The block's shift models miss the 10 ps at the scan inputs, by up to 22.8 ps
+  in setup and 18.8 ps in hold at ``scan_in[5]`` (SS) and 11.0 and 10.4 ps at
+  FF. The partition's input constraints are scalars taken at a BUFx2's
+  transition, and the top delivers up to the models' 150 ps limit to the
+  partitions' scan inputs. On release 1.0's databases, where nothing limited
+  that transition, the miss was 80.1 ps at ``scan_in[3]``, with 634 ps at the
+  partition's first buffer (views-shift-1). The views check keeps this group
+  failing, and shift timing of the scan inputs must come from the netlist.
 - The partition's shift models are checked through the block only, and the
   typical corner of every model is compared with the slow one for its arcs
   only. Flat timing runs at SS and FF.

@@ -164,3 +164,35 @@ its levels and power figures are not comparable, and its record check failed
 on those. Its worst setup path lies inside the top, from
 ``u_reg_bridge.command_addr[4]`` to ``u_core_regs.column_channel[1]``, and
 had 84 ps less slack than in the other builds.
+
+Hand-off views of top-models-3 (views-models-3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make views-only TOP_THREADS=8`` (20 min 44 s) and ``make views-check
+VIEWS_CHECK_THREADS=7`` (20 min) ran at commit e94080e, which has every
+script of the present views and their check, on the routed partition of
+signoff-clean-3 and the routed top of top-models-3. The check ends::
+
+  FAIL cfr_top shift slow scan setup: model within 10 ps of flat at every port
+  FAIL cfr_top shift slow scan hold: model within 10 ps of flat at every port
+  FAIL cfr_top shift fast scan setup: model within 10 ps of flat at every port
+  FAIL cfr_top shift fast scan hold: model within 10 ps of flat at every port
+  check_views: FAIL, 4 of the checks missed
+
+Worst difference, model minus flat timing, in ps:
+
+=============================== ============== ===================================
+Case                            Worst          Port
+=============================== ============== ===================================
+block, func, every group        +7.9           ``tx3_data[56]`` hold, SS
+block, shift, all but scan      +7.8           ``tx0_data[56]`` hold, SS
+block, shift, scan              +22.8, -18.8   ``scan_in[5]`` setup and hold, SS
+                                +11.0, -10.4   ``scan_in[5]`` setup and hold, FF
+partition alone, func           0.1            every group, SS and FF
+=============================== ============== ===================================
+
+The abstract, pin, Liberty and layout sections pass. The scan group's miss
+fell from 80.1 ps (views-shift-1, on release 1.0's top) to 22.8 ps, because
+the models' 150 ps input limit made the top buffer the long scan wires. The
+rest of the miss is the scalar input constraint of the partition at up to
+150 ps of transition against the BUFx2's at which it was taken.

@@ -157,16 +157,19 @@ in place:
   reference (signoff-clean-2, boundary table). Flat timing of the block is the
   check of those paths and passes. The flow now reads the derated models
   (see Since release 1.0).
-- The views check fails one port group on the models of release 1.0's
-  databases (views-shift-1). The block's shift model is 80.1 ps optimistic in
-  setup at `scan_in[3]`, because the top's scan wire gives the partition's
-  first buffer 634 ps of slew, which the scalar input constraints can't
-  follow. The 150 ps input limit of the models now makes the top's flow
-  buffer such wires. The row stands in `signoff/pending`. The partition's
-  own func models, which missed by 14.6 ps at `cfg_stage1_threshold[7]`, pass
-  within 0.1 ps at SS and FF once written with the present scripts
-  (views-cfg-1). Their typical and shift models and the block's models have
-  not been written again with them.
+- The views check fails one port group. On the databases of top-models-3
+  with the present scripts, the block's shift model is 22.8 ps optimistic in
+  setup and 18.8 ps pessimistic in hold at `scan_in[5]` (SS), and 11.0 and
+  10.4 ps at FF. Every other section and group passes: the abstracts, the
+  block's func models within 7.9 ps, its other shift groups within 7.8 ps and
+  the partition's own func models within 0.1 ps (`runs/top-models.rst`). The
+  partition's input constraints are scalars taken at a BUFx2's transition,
+  and the top delivers up to the models' 150 ps limit to the partitions' scan
+  inputs. On release 1.0's databases the miss was 80.1 ps at `scan_in[3]`,
+  with 634 ps of transition at the partition's first buffer
+  (views-shift-1). Constraints indexed by input transition, or a tighter
+  limit on the scan inputs, would close it. The row stands in
+  `signoff/pending`.
 - The hand-off models' input constraints are scalars taken under a BUFx2
   input transition, and a clock-to-output table is exact only at the
   constraints' 5 fF load. The partition's shift models are checked only
