@@ -104,7 +104,8 @@ partition's func models within 0.1 ps of its flat timing. top-models-1 to
 top-models-3 build the top on the partition's derated models: with the SRAM
 hold margin, without it, and without it with the models' input transition
 limit. top-models-3 failed sign-off on one slew after the last route and
-passed the other 29 checks.
+passed the other 29 checks, and its hand-off views (views-models-3, in the
+same record) pass the views check but for the block's shift scan group.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
