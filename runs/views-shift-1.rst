@@ -59,7 +59,7 @@ positive figure is optimistic):
 =============== =========== =========== =========== ===========
 Group           Setup SS    Hold SS     Setup FF    Hold FF
 =============== =========== =========== =========== ===========
-**Block, shift**
+Block, shift
 reg             +5.6        +4.7        +8.4        -7.1
 rx0 to rx3      +1.9 to     +0.4 to     +2.3 to     -1.6
                 +2.1        +0.5        +2.4
@@ -68,7 +68,7 @@ tx0 to tx3      -0.8 to     +3.2 to     -1.9 to     +2.8 to
                 -1.6        +4.2        -2.6        +3.5
 scan            **+80.1**   **-68.7**   **+68.9**   **-26.9**
 resets          flat only   flat only   flat only   flat only
-**Partition, func**
+Partition, func
 rx              +1.9        -0.2        +2.3        -1.8
 tx              -6.3        +6.7        -5.8        +5.7
 pm              +6.7        +6.6        +5.6        +5.5
