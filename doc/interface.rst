@@ -134,14 +134,14 @@ ALIGN_CONTROL. In each of the following core cycles, counted from the arm:
 3. The top's open register is set in cycle ``S + OPEN_DELAY`` and its release
    register in ``S + RELEASE_DELAY``, and each partition registers both one
    cycle later. OPEN_DELAY must be at least 1 and less than RELEASE_DELAY. An
-   OPEN_DELAY of 0 acts as 1, and an open that would come after the release is
-   not sent.
+   OPEN_DELAY of 0 acts as 1, and an open that would not come before the
+   release is not sent.
 4. On the open, every write side that has acknowledged the hold takes the
    first word with ``rx_valid`` and ``rx_somb`` into entry 0.
 5. On the release, a channel whose buffer was cleared and holds a word starts,
    and reads one entry per core cycle with no stalls. A channel that never
-   acknowledged the hold sets STATUS bit 4, and one whose buffer is empty sets
-   bit 1 (late link). Either stays stopped until the next arm, and the others
+   acknowledged the hold sets STATUS bit 4, and one whose buffer is empty, or
+   still held because no open was sent, sets bit 1 (late link). Either stays stopped until the next arm, and the others
    run.
 
 An arm during alignment starts the sequence again from step 1. The delays are

@@ -81,7 +81,9 @@ Bits        Field
 
 In what follows, pair ``n`` is the word of core cycle ``n`` and sample ``k``
 counts in time order, so sample ``2n`` is lane 0 and ``2n+1`` lane 1 of pair
-``n``. Before the first pair of a stream every sample is taken as zero.
+``n``. Before the first pair of a stream every sample is taken as zero: a
+word that is not part of the stream leaves each stage as zero, whatever pulse
+terms fall on it, so that stage 2 and the final clip see zeros there.
 
 Channel data path
 -----------------
@@ -176,7 +178,9 @@ Overlap-add
 ~~~~~~~~~~~
 
 Each stage's output is ``y[k] = sat16(x[k] - sum of d[k])`` over its
-generators, per component.
+generators, per component, for the samples of the stream, and zero for every
+other sample. The word-valid pipeline beside the data marks which words are of
+the stream, so a pulse term that falls before sample 0 is dropped.
 
 Inter-sample prediction and final clip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -40,10 +40,13 @@ module cfr_buffer_read (
   wire empty = rd_ptr_gray == wr_ptr_sync;
   wire link_down = !link_up_sync;
 
-  // Decisions on release and while running. A link seen in reset at the release
-  // counts as empty, because its pointer may be jumping back to entry 0.
-  wire release_now = window_open && align_release && !overflow_sync;
-  wire start = release_now && cleared && !empty && !link_down;
+  // Decisions on release and while running. A release that no open preceded
+  // finds the buffer still held, and decides as after an open: not cleared, or
+  // late, since a held write side stays at entry 0. A link seen in reset at the
+  // release counts as empty, because its pointer may be jumping back to entry 0.
+  wire release_now = (window_open || hold) && align_release && !overflow_sync;
+  wire release_late = hold || empty || link_down;
+  wire start = release_now && cleared && !release_late;
   wire run_link_reset = running && link_down;
   wire run_overflow = running && !link_down && overflow_sync;
   wire run_underflow = running && !link_down && !overflow_sync && empty;
@@ -92,7 +95,7 @@ module cfr_buffer_read (
     if (!rst_n) begin
       event_pulse <= 5'd0;
     end else begin
-      event_pulse[EVENT_LATE] <= !align_arm && release_now && cleared && (empty || link_down);
+      event_pulse[EVENT_LATE] <= !align_arm && release_now && cleared && release_late;
       event_pulse[EVENT_OVERFLOW] <= !align_arm && ((window_open && overflow_sync) || run_overflow);
       event_pulse[EVENT_UNDERFLOW] <= !align_arm && run_underflow;
       event_pulse[EVENT_NOT_CLEARED] <= !align_arm && release_now && !cleared;

@@ -4,7 +4,8 @@
 // Every input except the clocks, the link reset and scan is registered once at
 // the edge, and every output leaves a register. The valid bit of each word runs
 // in a pipeline beside the data from the buffer read register to tx_valid, and
-// a stop clears the whole pipeline at once.
+// a stop clears the whole pipeline at once. Each stage's output is zero where
+// that pipeline marks a word as not part of the stream.
 module cfr_channel #(
   parameter NGEN = 2
 ) (
@@ -139,9 +140,18 @@ module cfr_channel #(
     .event_pulse(stat_event)
   );
 
+  // word valid from the buffer read register to the product register of the clip
+  reg [VALID_DEPTH-1:0] valid_pipe;
+
   // peak-cancellation stages
+  // A word that is not part of the stream leaves each stage as zero, as the
+  // reference model takes every sample before the stream to be, so that pulse
+  // terms on it, peaks among it and its magnitude in the prediction windows
+  // never reach the stream.
   wire [63:0]     stage1_data;
   wire [63:0]     stage2_data;
+  wire [63:0]     stage1_stream = valid_pipe[STAGE_DELAY-1] ? stage1_data : 64'd0;
+  wire [63:0]     stage2_stream = valid_pipe[2*STAGE_DELAY-1] ? stage2_data : 64'd0;
   wire [1:0]      parity_error;
   wire [1:0]      peak_drop;
   wire [NGEN-1:0] gen_busy;
@@ -167,7 +177,7 @@ module cfr_channel #(
     .coreclk(coreclk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .in_data(stage1_data),
+    .in_data(stage1_stream),
     .enable(stage_enable[1]),
     .threshold(stage2_threshold),
     .shape(stage2_shape),
@@ -199,15 +209,13 @@ module cfr_channel #(
 
   cfr_isp_predict u_predict (
     .coreclk(coreclk),
-    .in_data(stage2_data),
+    .in_data(stage2_stream),
     .clip_limit(clip_limit),
     .out_data(predict_data),
     .gain(predict_gain),
     .clip(predict_clip)
   );
 
-  // word valid from the buffer read register to the product register of the clip
-  reg [VALID_DEPTH-1:0] valid_pipe;
 
   always @(posedge coreclk) begin
     if (!core_reset_n) begin

@@ -1,8 +1,9 @@
 // SYSREF alignment sequencer.
 // An arm sends align_arm, latches both delays and waits 64 core cycles. The next
 // rising edge of the captured sysref is cycle S, and the open and release pulses
-// leave their registers in S + OPEN_DELAY and S + RELEASE_DELAY. An arm at any
-// point restarts the sequence.
+// leave their registers in S + OPEN_DELAY and S + RELEASE_DELAY. An open that
+// would not come before the release is not sent. An arm at any point restarts
+// the sequence.
 module cfr_sysref_align (
   input  wire       coreclk,
   input  wire       rst_n,
@@ -80,7 +81,7 @@ module cfr_sysref_align (
       align_release <= 1'b0;
     end else begin
       align_arm <= arm_request;
-      align_open <= open_now & ~arm_request;
+      align_open <= open_now & ~release_now & ~arm_request;
       align_release <= release_now & ~arm_request;
     end
 
