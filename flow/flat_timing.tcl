@@ -33,6 +33,15 @@ proc worst { ends } {
   return $found
 }
 
+# Every group and every boundary fails on a worst setup or hold slack below zero
+proc slack_check { what setup hold } {
+  foreach {check worst} [list setup $setup hold $hold] {
+    if { $worst ne "" && [lindex $worst 0] < 0 } {
+      lappend ::failures "$what $check slack [ps [lindex $worst 0]] ps below zero at [lindex $worst 1]"
+    }
+  }
+}
+
 # Setup and hold by path group
 report_checks -path_delay max -group_path_count 20 -format end > [file join $out setup_$name.rpt]
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded \
@@ -56,6 +65,7 @@ foreach group [sta::path_group_names] {
   set setup_text [expr { $setup eq "" ? "-" : [ps [lindex $setup 0]] }]
   set hold_text [expr { $hold eq "" ? "-" : [ps [lindex $hold 0]] }]
   puts $summary [format "%-14s %12s %12s  %s" $group $setup_text $hold_text [lindex $setup 1]]
+  slack_check "group $group" $setup $hold
   if { $setup ne "" && ($worst_setup eq "" || [lindex $setup 0] < [lindex $worst_setup 0]) } {
     set worst_setup [list {*}$setup $group]
   }
@@ -119,6 +129,7 @@ dict for {boundary patterns} $boundaries {
   set setup_text [expr { $setup eq "" ? "-" : [ps [lindex $setup 0]] }]
   set hold_text [expr { $hold eq "" ? "-" : [ps [lindex $hold 0]] }]
   puts $summary [format "%-14s %12s %12s  %s" $boundary $setup_text $hold_text [lindex $setup 1]]
+  slack_check "boundary $boundary" $setup $hold
   if { $setup ne "" && ($worst_boundary eq "" || [lindex $setup 0] < [lindex $worst_boundary 0]) } {
     set worst_boundary [list {*}$setup $boundary]
   }
