@@ -109,6 +109,9 @@ endef
 # limit the transition at their inputs. 634 ps from a long top wire made the
 # partition's scan input 80 ps optimistic (views-shift-1).
 MODEL_INPUT_TRANSITION = 150
+# The scan inputs' constraints were 22.8 ps optimistic at 150 ps in shift
+# (views-models-3), so they take a tighter limit.
+MODEL_PIN_TRANSITIONS = --pin-transition 'scan_in.*=50'
 
 model_timing = VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_OUT=$(4) VIEW_MODE=$(5) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/model_timing.tcl
@@ -124,7 +127,7 @@ define derate_views
 	  VIEW_CORNER=$$corner VIEW_MEASURE=derated VIEW_FIGURES=$${work}_derated.txt VIEW_MACRO_LIBS="$(5)" $(6) \
 	    $(call model_timing,$(1),$(2),$(3),$(7),$(or $(8),func)) > $${work}_derated.log 2>&1 && \
 	  $(PYTHON) scripts/derate_model.py --model $$work.lib --figures $${work}_nominal.txt $${work}_derated.txt \
-	    --late $(7)/$$model.lib --early $(7)/$${model}_early.lib --max-input-transition $(MODEL_INPUT_TRANSITION) \
+	    --late $(7)/$$model.lib --early $(7)/$${model}_early.lib --max-input-transition $(MODEL_INPUT_TRANSITION) $(MODEL_PIN_TRANSITIONS) \
 	    || { tail -n 5 $${work}_nominal.log $${work}_derated.log; exit 1; }; \
 	done
 endef

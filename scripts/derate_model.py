@@ -62,7 +62,7 @@ def write_numbers(values):
     return ", ".join(f"{value:.5f}" for value in values)
 
 
-def derate(lines, figures, loads, problems, input_transition):
+def derate(lines, figures, loads, problems, input_transition, pin_transitions=()):
     """The late and the early library, as lists of lines."""
     late, early = [], []
     pin = direction = related = timing_type = table = group = None
@@ -96,7 +96,13 @@ def derate(lines, figures, loads, problems, input_transition):
             if direction == "input" and input_transition is not None:
                 late.append(line)
                 early.append(line)
-                limit = f"{match.group(1)}max_transition : {input_transition:.4f};\n"
+                pin_limit = input_transition
+                for pattern, value in pin_transitions:
+                    if re.fullmatch(pattern, pin):
+                        pin_limit = value
+                        replaced[f"max_transition {pattern}"] += 1
+                        break
+                limit = f"{match.group(1)}max_transition : {pin_limit:.4f};\n"
                 late.append(limit)
                 early.append(limit)
                 limited += 1
@@ -166,6 +172,9 @@ def derate(lines, figures, loads, problems, input_transition):
         late.append(f'{head}"{write_numbers(late_values)}"{tail}')
         early.append(f'{head}"{write_numbers(early_values)}"{tail}')
     replaced["max_transition"] = limited
+    for pattern, _value in pin_transitions:
+        if not replaced[f"max_transition {pattern}"]:
+            problems.append(f"no input pin matches --pin-transition {pattern}")
     return late, early, replaced, largest_move
 
 
@@ -176,6 +185,8 @@ def main():
     parser.add_argument("--late", required=True)
     parser.add_argument("--early", required=True)
     parser.add_argument("--max-input-transition", type=float, help="slew limit for every input pin, in the library's time unit")
+    parser.add_argument("--pin-transition", action="append", default=[], metavar="REGEX=LIMIT",
+                        help="slew limit for the input pins whose whole name matches REGEX, in place of the above")
     args = parser.parse_args()
 
     figures, loads = read_figures(args.figures)
@@ -184,8 +195,17 @@ def main():
     names = [match.group(1) for match in names if match]
     if len(names) != 1:
         sys.exit(f"derate_model.py: no library line in {args.model}")
+    pin_transitions = []
+    for entry in args.pin_transition:
+        pattern, separator, value = entry.rpartition("=")
+        if not separator or not pattern:
+            sys.exit(f"derate_model.py: --pin-transition {entry} is not REGEX=LIMIT")
+        pin_transitions.append((pattern, float(value)))
+    if pin_transitions and args.max_input_transition is None:
+        sys.exit("derate_model.py: --pin-transition needs --max-input-transition")
     problems = []
-    late, early, replaced, largest_move = derate(lines, figures, loads, problems, args.max_input_transition)
+    late, early, replaced, largest_move = derate(lines, figures, loads, problems, args.max_input_transition,
+                                                 pin_transitions)
     for number, line in enumerate(early):
         if re.match(rf"\s*library\s*\(\s*{names[0]}\s*\)", line):
             early[number] = line.replace(names[0], names[0] + "_early", 1)

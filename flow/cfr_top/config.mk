@@ -111,6 +111,9 @@ export ECO_HOLD_MARGIN = 15
 # and capacitances are repaired to 40% under it.
 export ECO_SLEW_MARGIN = 40
 export ECO_ROUNDS = 3
+# After the last route, drivers of pins within this many percent of the cells'
+# 320 ps slew limit take SLVT (slew_swap.tcl)
+export ROUTE_SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 # Timing repair would take out the buffers that split nets between channels

@@ -83,3 +83,6 @@ file delete $::eco_spef
 # their nets are routed again
 source [file join [file dirname [info script]] clock_leaves.tcl]
 clock_leaves::move $::env(CLOCK_LEAF_SPAN)
+
+# Slews after the last route
+source [file join [file dirname [info script]] slew_swap.tcl]
