@@ -154,6 +154,9 @@ rxclk k  ``rxclk{k}``   813.8 ps       10 ns
 regclk   ``regclk``     10 ns          10 ns
 ======== ============== ============== ======
 
+A slower ``regclk`` is not allowed, because the register bridge's hold-off
+after a core reset is sized for 100 MHz.
+
 The block's trees start at its clock pins. The views are written with zero
 source latency, so the chip delivers each clock to its pin as an edge at time
 zero, driven as by a BUFx4 (the driving cell of the block's constraints), and

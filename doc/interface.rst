@@ -49,11 +49,26 @@ falls. It then drops ``reg_ack``, and the requester may raise ``reg_req`` again
 once ``reg_ack`` is low. ``reg_rdata`` is 0 for a write.
 
 Every register lives in the core domain, so an access crosses into it and back.
-An access takes a few register clock cycles. In the core domain a register
-access takes 5 core cycles and a pulse memory access 11, and up to 24 more when
-it waits for a pulse generator (see Pulse memory). While the core domain is in
-reset an access is not acknowledged. It is carried out, on the reset values,
-once the reset ends.
+In the core domain a register access takes 5 core cycles and a pulse memory
+access 11, and up to 24 more when it waits for a pulse generator (see Pulse
+memory). The five cycles of a register access are the command's arrival from
+the bridge, its decode, its execution, the gathering of the read word and the
+answer. A register write takes effect at the end of the third (execution)
+cycle, in which a read also samples its register. The same-cycle rules of the
+register map refer to that cycle, and a partition sees a configuration change
+one cycle later.
+
+``regclk`` runs at 100 MHz, the rate for which the bridge's hold-off after a
+core reset is sized (see Resets). ``reg_ack`` then rises at most 4 register
+clock cycles after ``reg_req`` for a register access and 5 for a pulse memory
+access. It takes 2 more when a pulse memory access waits for its generator,
+and 1 more when ``reg_req`` was low for only one cycle after the previous
+access.
+
+An access requested while the core domain is in reset is not acknowledged
+before the reset ends, and is then carried out on the reset values. One that
+the core carried out before the reset may be acknowledged during it, with the
+word read then.
 
 Register map
 ------------
@@ -98,10 +113,15 @@ Offset Name             Kind Fields
 A write to STAGE1_CONFIG or STAGE2_CONFIG while that stage is enabled, or to
 CLIP_LIMIT while the channel runs, completes with no effect and sets STATUS
 bit 8. So the data path never sees a threshold, shape or limit change in
-mid-traffic. ENABLE may be written at any time.
+mid-traffic. ENABLE may be written at any time. The refusal of a CLIP_LIMIT
+write is judged on the channel's state two core cycles before the write's
+execution cycle, so a write executed in the partition's release cycle ``R``
+(see Windows) or the cycle after is still taken. Its limit is then in force
+before the first word reaches the final clip.
 
 A write to CLIP_COUNT or DROP_COUNT in the same core cycle as an increment
-clears the counter, and that cycle's increment is lost.
+clears the counter, and that cycle's increment is lost. Drops of peaks still in
+the stages when the channel stops may or may not be counted.
 
 Pulse memory
 ------------
@@ -116,6 +136,8 @@ the access completes with no effect, reads 0 and sets STATUS bit 8 of the
 channel. If the stage is disabled but the generator is still finishing a pulse,
 the access waits until it is idle, at most 24 core cycles, and then takes
 place. A generator never reads its SRAM in the same cycle as a register access.
+The memories keep their contents through every reset and hold unknown words
+after power-up.
 
 Alignment
 ---------
@@ -150,8 +172,9 @@ read at the arm.
 Windows
 ~~~~~~~
 
-Let ``W`` be the core cycle of the link clock edge that writes entry 0, and
-``R = S + RELEASE_DELAY + 1`` the partition's release cycle.
+Let ``W`` be the core cycle of the link clock edge that writes entry 0, one
+link cycle after the edge that samples the start-of-multiblock word at the
+port, and ``R = S + RELEASE_DELAY + 1`` the partition's release cycle.
 
 - Open: the partition's open cycle ``S + OPEN_DELAY + 1`` must be at least 4
   cycles before the earliest link's ``W``, and after the latest link's previous
@@ -202,15 +225,18 @@ Reset           What it does alone
                 next request is served once the core side has seen the abandoned one end.
                 With both resets together, no abandoned access is carried out.
 ``rx{k}_rst_n`` clears link capture and the write side of channel ``k``; the read side
-                sees it through a synchronizer and, if the channel runs, stops it and sets
-                STATUS bit 5. The channel stays stopped until the next arm. During an
-                alignment the reset shows instead as bit 4 (no acknowledge of the hold) or
-                bit 1 (nothing captured); one that ends before the open doesn't disturb the
-                alignment. No other channel is touched.
+                sees it through a synchronizer, no later than the write pointer's return
+                to entry 0. A running channel then stops and always reports STATUS bit 5,
+                even with its buffer nearly empty. The channel stays stopped until the
+                next arm. During an alignment the reset shows instead as bit 4 (no
+                acknowledge of the hold) or bit 1 (nothing captured). One whose
+                ``rx{k}_rst_n`` rises at least 3 core cycles before the partition's open
+                cycle doesn't disturb the alignment, and one that ends later may leave
+                the channel late. No other channel is touched.
 =============== ==========================================================================
 
-No port accepts a transfer while the logic behind it is in reset: ``reg_ack``
-stays low, and words on ``rx{k}_data`` are not captured.
+No port accepts a transfer while the logic behind it is in reset: no new
+access is acknowledged, and words on ``rx{k}_data`` are not captured.
 
 Partition ports
 ---------------
