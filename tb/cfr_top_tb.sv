@@ -2191,7 +2191,7 @@ module cfr_top_tb;
     print_alignment_figures();
   endtask
 
-  // errors: link and buffer errors, parity, drops, saturation
+  // errors: link and buffer errors, releases with no open, parity, drops, saturation
 
   // A case with pulse words of bad parity in one stage (bad 1 or 2). Stage 1 uses the
   // case's own expected stream. For stage 2 there is none, so only STATUS is checked.
@@ -2227,6 +2227,8 @@ module cfr_top_tb;
     int early;
     int uncleared;
     int normal;
+    logic [31:0] no_open_delays [3];
+    no_open_delays = '{32'h0000_143c, 32'h0000_0000, 32'h0000_2828};
     start_run();
     use_transparent_links();
     random_phases();
@@ -2278,6 +2280,22 @@ module cfr_top_tb;
       expect_status(k, OVERFLOW);
       for (int other = 0; other < channels; other++) if (other != k) expect_status(other, RUNNING);
     end
+    align_all();
+    wait_words(4'hf, 64);
+    expect_all_status(RUNNING);
+
+    // releases with no open before them
+    // Every buffer is still held at the release, so every channel reports a late link.
+    foreach (no_open_delays[i]) begin
+      $display("release with no open, ALIGN_DELAYS %08h", no_open_delays[i]);
+      register_write(ADDRESS_ALIGN_DELAYS, no_open_delays[i]);
+      release_delay = int'(no_open_delays[i][15:8]);
+      align_all(4'h0);
+      expect_register(ADDRESS_ALIGN_CONTROL, 32'h0, "ALIGN_CONTROL after a release with no open");
+      expect_all_status(LATE_LINK);
+    end
+    register_write(ADDRESS_ALIGN_DELAYS, DELAYS_RESET);
+    release_delay = 40;
     align_all();
     wait_words(4'hf, 64);
     expect_all_status(RUNNING);
