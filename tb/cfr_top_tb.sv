@@ -735,11 +735,16 @@ module cfr_top_tb;
     if (count == 0) fatal($sformatf("no words in %s", name));
   endtask
 
+  task automatic load_good_pulses(input string name);
+    int count;
+    read_words({case_folder, "/", name}, count);
+    if (count != 64) fatal($sformatf("%s has %0d words, expected 64", name, count));
+    for (int i = 0; i < period; i++) pulse_good[i] = load_buffer[i][20:0];
+  endtask
+
   task automatic load_pulses();
     int count;
-    read_words({case_folder, "/pulses.hex"}, count);
-    if (count != 64) fatal($sformatf("pulses.hex has %0d words, expected 64", count));
-    for (int i = 0; i < period; i++) pulse_good[i] = load_buffer[i][20:0];
+    load_good_pulses("pulses.hex");
     read_words({case_folder, "/pulses_bad.hex"}, count);
     if (count != 64) fatal($sformatf("pulses_bad.hex has %0d words, expected 64", count));
     for (int i = 0; i < period; i++) pulse_bad[i] = load_buffer[i][20:0];
@@ -2431,7 +2436,7 @@ module cfr_top_tb;
     stream_length[k] = words;
   endfunction
 
-  // boundary: directed peaks across and inside pairs
+  // boundary: directed peaks across and inside pairs and at the stream start
   task automatic test_boundary();
     longint limits [4];
     longint low_limits [4];
@@ -2494,6 +2499,10 @@ module cfr_top_tb;
 
     // low levels and thresholds
     run_case("low_level", 0);
+
+    // peaks at the stream start, with pulse taps on the samples before it
+    load_good_pulses("pulses_step.hex");
+    run_case("stream_start", 0);
     print_alignment_figures();
   endtask
 
