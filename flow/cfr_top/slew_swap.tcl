@@ -41,7 +41,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
       continue
     }
     set new [$db findMaster ${stem}SL]
-    set instance [[ord::get_db_block] findInst $name]
+    set cell [get_cells -quiet $name]
+    set instance [expr {$cell eq "" ? "NULL" : [sta::sta_to_db_inst $cell]}]
     if {$new eq "NULL" || $instance eq "NULL"} {
       puts "WARNING: slew_swap.tcl: no ${stem}SL or no instance $name"
       continue
