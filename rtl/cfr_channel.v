@@ -147,11 +147,11 @@ module cfr_channel #(
   // A word that is not part of the stream leaves each stage as zero, as the
   // reference model takes every sample before the stream to be, so that pulse
   // terms on it, peaks among it and its magnitude in the prediction windows
-  // never reach the stream.
+  // never reach the stream. Each stage takes the valid bit of the word in its
+  // last cycle and clears its output register, which keeps the gate off the
+  // next stage's input logic.
   wire [63:0]     stage1_data;
   wire [63:0]     stage2_data;
-  wire [63:0]     stage1_stream = valid_pipe[STAGE_DELAY-1] ? stage1_data : 64'd0;
-  wire [63:0]     stage2_stream = valid_pipe[2*STAGE_DELAY-1] ? stage2_data : 64'd0;
   wire [1:0]      parity_error;
   wire [1:0]      peak_drop;
   wire [NGEN-1:0] gen_busy;
@@ -161,6 +161,7 @@ module cfr_channel #(
     .rst_n(core_reset_n),
     .scan_en(scan_en),
     .in_data(buffer_data),
+    .in_stream(valid_pipe[STAGE_DELAY-2]),
     .enable(stage_enable[0]),
     .threshold(stage1_threshold),
     .shape(stage1_shape),
@@ -177,7 +178,8 @@ module cfr_channel #(
     .coreclk(coreclk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
-    .in_data(stage1_stream),
+    .in_data(stage1_data),
+    .in_stream(valid_pipe[2*STAGE_DELAY-2]),
     .enable(stage_enable[1]),
     .threshold(stage2_threshold),
     .shape(stage2_shape),
@@ -209,7 +211,7 @@ module cfr_channel #(
 
   cfr_isp_predict u_predict (
     .coreclk(coreclk),
-    .in_data(stage2_stream),
+    .in_data(stage2_data),
     .clip_limit(clip_limit),
     .out_data(predict_data),
     .gain(predict_gain),

@@ -1,9 +1,11 @@
-// Delayed signal minus every generator's pulse, saturated to 16 bits
+// Delayed signal minus every generator's pulse, saturated to 16 bits, and zero
+// for a word that is not part of the stream
 module cfr_overlap_add #(
   parameter NG = 1
 ) (
   input  wire             clk,
   input  wire [63:0]      delayed_data,
+  input  wire             stream,
   input  wire [68*NG-1:0] pulse_data,
   output wire [63:0]      out_data
 );
@@ -50,7 +52,9 @@ module cfr_overlap_add #(
       reg [15:0] result;
 
       always @(posedge clk) begin
-        if (positive_overflow)
+        if (!stream)
+          result <= 16'd0;
+        else if (positive_overflow)
           result <= 16'h7fff;
         else if (negative_overflow)
           result <= 16'h8000;

@@ -13,6 +13,7 @@ module cfr_stage #(
   input  wire             rst_n,
   input  wire             scan_en,
   input  wire [63:0]      in_data,
+  input  wire             in_stream,
   input  wire             enable,
   input  wire [14:0]      threshold,
   input  wire [1:0]       shape,
@@ -142,6 +143,7 @@ module cfr_stage #(
   ) u_overlap_add (
     .clk(coreclk),
     .delayed_data(signal_data),
+    .stream(in_stream),
     .pulse_data(pulse_data),
     .out_data(out_data)
   );
