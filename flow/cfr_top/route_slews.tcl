@@ -36,19 +36,27 @@ foreach line $lines {
   if {![regexp {^\s*(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+\(VIOLATED\)} $line -> name limit value slack]} {
     continue
   }
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
-  if {$pin eq ""} {
-    error "route_slews.tcl: no pin $name in the line '$line'"
-  }
-  set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[get_property $pin direction] eq "output"} {
-    set drivers $pin
+  # A port's net has the port's name, and an input port drives its own net
+  set port [get_ports -quiet $name]
+  if {$port ne ""} {
+    set net [get_nets -quiet $name]
+    set drivers {}
+    if {[get_property $port direction] ne "input" && $net ne ""} {
+      set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    }
+  } else {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      error "route_slews.tcl: no pin or port $name in the line '$line'"
+    }
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[get_property $pin direction] eq "output"} {
+      set drivers $pin
+    }
   }
   if {[llength $drivers] != 1} {
-    error "route_slews.tcl: $name has [llength $drivers] drivers"
+    puts "route_slews.tcl: $name has [llength $drivers] driving cell pins, left as it is"
+    continue
   }
   set driver [lindex $drivers 0]
   set instance [get_cells -of_objects $driver]
