@@ -371,11 +371,12 @@ lumped load, and a driver is slower into that wire's RC, so the difference
 for a BUFx2 is kept in the constraints (up to 7.9 ps at SS on the
 partition's longest configuration input wires, run views-cfg-1). The
 constraints hold only near that transition, so every input pin of a model
-carries a ``max_transition`` of 150 ps, which the chip's repair and timing
-then keep. The top builds to the same limit at the partition's pins. Before
-it was set, a long scan wire at the top gave a partition pin 646 ps of
-transition, and the model's setup at that input was 80 ps optimistic (run
-views-shift-1).
+carries a ``max_transition`` of 150 ps, and every ``scan_in`` pin one of 50
+ps, which the chip's repair and timing then keep. The top builds to the same
+limits at the partition's pins. Before any limit was set, a long scan wire at
+the top gave a partition pin 646 ps of transition, and the model's setup at
+that input was 80 ps optimistic (run views-shift-1). At 150 ps the block's
+shift model was still 22.8 ps optimistic at ``scan_in[5]`` (views-models-3).
 
 Each mode has its own models, because a Liberty model holds one set of
 constraints. The func models time the block at 1.2288 GHz with the scan chains
