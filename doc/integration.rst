@@ -452,14 +452,14 @@ Estimates and open items
   ``write_timing_model`` wrote, which lumps the wire inside to the pin into
   the pin's capacitance (up to 16.5 ps of delay on ``scan_out[7]`` at that
   load).
-- The block's shift models miss the 10 ps at the scan inputs, by up to 22.8 ps
-  in setup and 18.8 ps in hold at ``scan_in[5]`` (SS) and 11.0 and 10.4 ps at
-  FF. The partition's input constraints are scalars taken at a BUFx2's
-  transition, and the top delivers up to the models' 150 ps limit to the
-  partitions' scan inputs. On release 1.0's databases, where nothing limited
-  that transition, the miss was 80.1 ps at ``scan_in[3]``, with 634 ps at the
-  partition's first buffer (views-shift-1). The views check keeps this group
-  failing, and shift timing of the scan inputs must come from the netlist.
+- The block's shift models miss the 10 ps at the scan inputs, by 11.3 ps in
+  setup at ``scan_in[5]`` and 13.2 ps in hold at ``scan_en`` (SS, run
+  signoff-clean-5). The partition's input constraints are scalars taken at a
+  BUFx2's transition. With the models' 50 ps limit at the partitions'
+  ``scan_in`` pins the miss fell from 22.8 ps at a 150 ps limit
+  (views-models-3), and from 80.1 ps with no limit (views-shift-1). The views
+  check keeps this group failing, and shift timing of the scan inputs must
+  come from the netlist.
 - The partition's shift models are checked through the block only, and the
   typical corner of every model is compared with the slow one for its arcs
   only. Flat timing runs at SS and FF.

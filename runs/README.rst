@@ -51,6 +51,9 @@ views-cfg-1       analysis           n/a        n/a        n/a        n/a      n
 top-models-1      GDS, analysis      n/a        n/a        n/a        0        n/a    13,144    n/a
 top-models-2      GDS, sign-off      +46.0      0          +14.4      0        0      12,422    1,679
 top-models-3      GDS, sign-off      +129.8     0          +12.8      0        0      12,548    1,691
+signoff-clean-4   partition GRT      -32.8      -3,793     n/a        n/a      n/a    n/a       n/a
+flat-check-1      analysis           -63.8      -5,118     -0.2       n/a      n/a    n/a       n/a
+signoff-clean-5   GDS, sign-off      +116.0     0          +5.8       0        0      12,727    1,701
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -106,6 +109,14 @@ hold margin, without it, and without it with the models' input transition
 limit. top-models-3 failed sign-off on one slew after the last route and
 passed the other 29 checks, and its hand-off views (views-models-3, in the
 same record) pass the views check but for the block's shift scan group.
+signoff-clean-4 is a clean ``make signoff`` of 5a302ae, whose first mend for
+the samples before the stream gated the stage outputs in front of the
+partition's longest logic; it was stopped at the partition's global-route
+repair (WNS and TNS are that repair's). flat-check-1 runs the mended flat
+timing check on the partition's placed database, before repair, and sees it
+fail. signoff-clean-5 is the clean ``make signoff`` of 9d40261, the build of
+record: SIGNOFF PASS at both levels, its figures the top's (the partition:
+setup +10.1 ps, hold +6.4 ps, 79,210 cells).
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
@@ -116,7 +127,8 @@ and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
 ``signoff-clean-2.rst``, ``views-derate-1.rst``, ``signoff-clean-3.rst``,
 ``abstract-1.rst``, ``repeat-1.rst``,
 ``views-shift-1.rst``, ``views-cfg-1.rst``, ``top-models.rst`` (top-models-1
-to top-models-3).
+to top-models-3), ``flat-check-1.rst``, ``signoff-clean-5.rst``
+(signoff-clean-4 and signoff-clean-5).
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png`` and ``layout_top_route.png`` (both from
-signoff-clean-2), ``review_ngen4_keepout.png``.
+signoff-clean-5), ``review_ngen4_keepout.png``.

@@ -9,167 +9,139 @@ in ASAP7 with OpenROAD-flow-scripts: a channel partition hardened once and
 placed four times, and a top with the register bridge, SYSREF alignment,
 registers and eight pulse SRAMs.
 
-![Routed top of record: four partitions, SRAM channels, south strip and keep-out (signoff-clean-2, M2 to M4)](runs/layout_top_route.png)
+![Routed top of record: four partitions, SRAM channels, south strip and keep-out (signoff-clean-5, M2 to M4)](runs/layout_top_route.png)
 
-**Release 1.0.** Commit 31bb7f0 was built and signed off in one clean
-`make signoff` (signoff-clean-3, `runs/signoff-clean-3.rst`, 3 h 40 min on 8
-threads), which ran every step to the end without an error:
-
-    SIGNOFF PASS cfr_channel: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS cfr_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
-
-`signoff run --release` on the same databases, from the project's checkout
-with its locked limits and recorded figures, passed at both levels:
+**Build of record: commit 9d40261.** It was built and signed off in one clean
+`make signoff` (signoff-clean-5, `runs/signoff-clean-5.rst`, 5 h on 8
+threads, its last steps side by side as the record says):
 
     SIGNOFF PASS cfr_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
-    SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS cfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The outline goals are met at both levels, and every own check passes on
-those databases: the block's flat timing in func and shift at SS, TT and FF,
-the Gray buses, the clock reports, the outline, scan shift, SLVT share, the
-four-state reset, the link-skew record and the views check.
+The own checks pass on those databases but one: the four-state reset, scan
+shift through every chain, SLVT share, flat timing of both levels with the
+Gray buses (it now fails on any negative slack), the clock reports, the
+outline and the link-skew record. The views check fails at the block's shift
+scan inputs, by 11.3 ps in setup and 13.2 ps in hold at SS against its 10 ps
+(see Open items); the sections that it ran after these figures were taken
+are not quoted here. `signoff run --release` was not run on
+this build.
 
-signoff-clean-3 repeats signoff-clean-2 (commit aa759b8, `runs/signoff-clean-2.rst`)
-exactly: both ran at 8 threads pinned to eight CPUs, both levels' routed
-netlists are the same byte for byte, and sign-off recorded the same figures. The figures below are quoted
-from signoff-clean-2 and hold for both. Between the two, 31bb7f0 rewrote the
-hand-off views' timing models. `write_timing_model` leaves the derates out
-and writes one clock-to-output delay, the latest, for both analyses, so the
-block's model was optimistic against flat timing by up to 56.3 ps and the
-views check failed in signoff-clean-2. Each model arc is now measured and
-written into a late and an early library per corner, and the model agrees
-with flat timing within 8.4 ps at every port group (`runs/views-derate-1.rst`).
+Release 1.0 (commit 31bb7f0, signoff-clean-3) was the build of record before
+it. The commits after it mend three faults found against the specification,
+each with a bench test or a run that failed before the mend:
 
-Release 1.0 is the commit that adds this paragraph. After 31bb7f0 it changes
-only documents and run records.
+- Samples before the stream. A peak near the start of a stream put pulse terms
+  on the zero words that the read side feeds while a channel is stopped.
+  Stage 2 and the final clip then treated them as signal: with a peak at
+  sample 0, word 0 came out clipped where the reference model has nothing to
+  clip. Each stage now clears its output register for a word that the
+  word-valid pipeline marks as not part of the stream (9d40261), and the
+  latency stays 53. The bench case `stream_start` (in `+test=boundary`)
+  compares four such streams with the model.
+- Releases without an open. A release that no open preceded decided nothing
+  (STATUS 0x000), and an open in the release's own cycle opened the window
+  after the decision was missed, so a stopped channel's buffer overflowed
+  (0x004). The top now sends no open that would not come before the release,
+  and a release whose buffer is still held ends as a late link (a6ebfa3).
+  `+test=errors` checks three such delay pairs and the recovery.
+- Flat timing on a negative slack. The flat timing check failed only on a
+  missing path, pin or clock. It now fails on any group or partition boundary
+  whose worst setup or hold slack is below zero, in every mode and corner
+  (4810f8c). It was seen to fail on the partition's placed database
+  (`runs/flat-check-1.rst`).
 
-Open at release 1.0: nothing that sign-off or the own checks judged. Weaknesses
-found later are listed under Open items below.
-
-**Since release 1.0.** The commits after 76ba549 prepare release 1.1. None
-of them has been through a clean `make signoff` yet, so release 1.0 stays the
-signed-off release, and the targets table below still quotes its build. The
-changes and the runs that show them:
+The same build carries the work that had been made ready for release 1.1:
 
 - A build repeats when `NUM_CORES` and `TOP_THREADS` are the same, however
-  many CPUs it can see. OpenROAD's OpenMP pool followed the CPUs in view, and
-  the repair at global route gave other results with another pool size, so an
-  unpinned rebuild of release 1.0 on 15 CPUs built another partition. The
-  Makefile now sets `OMP_NUM_THREADS` from the thread counts. Built from clean
-  clones of a52fb2c, pinned to eight CPUs and unpinned, the partition came out
-  as the record's at global route both times, and the unpinned one went on to
-  give the record's `6_final.v` (`runs/repeat-1.rst`).
+  many CPUs it can see. The Makefile sets `OMP_NUM_THREADS` from the thread
+  counts (`runs/repeat-1.rst`).
 - The top's flow and sign-off read the partition's derated models: the late
   one at SS and TT and the early one at FF, with no second derate on them
   (a reason under `[timing]` in `signoff/cfr_top.toml`). Sign-off takes one
   Liberty per corner, so hold at SS is read on the late model and setup at
-  FF on the early one. Both are optimistic by the spread between the two
-  models, and flat timing of the block, which runs both checks at every
-  corner, covers them.
-- The flow's extra 25 ps of hold uncertainty at the pulse SRAMs is gone. On
-  the derated models a top built without it holds the pm paths at +17.3 ps
-  in flat timing at FF, and sign-off reads them within 3.9 ps of that
-  (top-models-2, `runs/top-models.rst`). In that build hold out of a
-  partition agrees with flat timing within 4 ps (tx, pm, stat), against 9 to
-  12 ps on the nominal models.
-  The groups still over 10 ps in the boundary table (rx, align and cfg setup,
-  tx hold in top-models-3, scan) have their causes in that record.
-- Every model limits the transition at its inputs to 150 ps, the range in
-  which its scalar input constraints hold. Nothing had limited it, and the
-  top delivered 646 ps to a partition's `scan_in[0]` unseen by repair and
-  sign-off.
-- The abstracts obstruct the level's own layers only (M1 to M7 and V1 to V6
-  at the top, M1 to M6 in the partition), leave the PLL keep-out open on
-  every layer, and carry `VDD` and `VSS` as power and ground pins on the
-  supply straps. The views check reads them with OpenROAD
+  FF on the early one. Flat timing of the block, which runs both checks at
+  every corner, covers them. The flow's extra 25 ps of hold uncertainty at the
+  pulse SRAMs is gone (`runs/top-models.rst`).
+- Every model limits the transition at its inputs to 150 ps, and at the
+  partition's `scan_in` pins to 50 ps, the range in which its scalar input
+  constraints hold.
+- After the ECO's last route, drivers of pins within 10% of the 320 ps slew
+  limit take the SLVT flavour of their cell, which needs no new routing
+  (`flow/cfr_top/slew_swap.tcl`). Before it, a net that the last ECO round
+  added could come out over the limit (333.3 ps in top-models-3). In
+  signoff-clean-5 this step swapped nothing (see Open items).
+- The abstracts obstruct the level's own layers only, leave the PLL keep-out
+  open on every layer, and carry `VDD` and `VSS` as power and ground pins
   (`runs/abstract-1.rst`).
 - Shift-mode models of both levels, and a views check that holds the block's
   shift models and the partition's own func models to flat timing
-  (`runs/views-shift-1.rst`). The block's scan inputs miss the 10 ps and
-  stay failing, with their cause in Open items.
-- The views check times both sides with the clock ports at the transition
-  budgets that the views are written with, and the models keep a BUFx2's
-  extra delay into each input wire's RC in their input constraints. The
-  partition's func models now agree with its flat timing within 0.1 ps
-  (`runs/views-cfg-1.rst`).
+  (`runs/views-shift-1.rst`, `runs/views-cfg-1.rst`).
 
-**RTL freeze: commit 19c4bf0**, with later changes in the top only, each for
-a limiting path: the core reset through copy registers of equal depth and
-the command bus copied per channel column (ed611b1, adea459), and a command
-stage loaded every cycle ahead of any decode (aa759b8). The partition's RTL
-is unchanged since the freeze.
+**RTL freeze: commit 19c4bf0.** Later changes: in the top, each for a
+limiting path, the core reset through copy registers of equal depth and the
+command bus copied per channel column (ed611b1, adea459), and a command stage
+loaded every cycle ahead of any decode (aa759b8). The mends above change the
+partition's buffer read side and stages and the top's SYSREF sequencer
+(a6ebfa3, 9d40261).
 
 | Level | Die (um) | Core (um) | Area (um2) | Cells (synthesis / routed) |
 |---|---|---|---|---|
-| Partition | 92.016 x 189.54 (1:2.06) | 90.936 x 188.46 | 17,440.7 | 73,959 / 78,948, 57.87% of the core |
-| Block | 455.152 x 206.82 (2.20:1) | 454.248 x 205.74 | 94,134.5 | top 7,671 / 12,788; 291,631 in all |
+| Partition | 92.016 x 189.54 (1:2.06) | 90.936 x 188.46 | 17,440.7 | 74,002 / 79,210, 57.76% of the core |
+| Block | 455.152 x 206.82 (2.20:1) | 454.248 x 205.74 | 94,134.5 | top 7,661 / 12,727, with four partitions of 79,210 routed |
 
 ## Targets and results
 
-Figures come from signoff-clean-2 (commit aa759b8) and signoff-clean-3
-(commit 31bb7f0), the clean `make signoff` runs of record, which built the
-same databases, and from the own checks that they ran, unless the row names
-another run.
+Figures come from signoff-clean-5 (commit 9d40261), the clean `make signoff`
+of record, and from the own checks that it ran, unless the row names another
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload`, signoff-clean-2 |
-| Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run, signoff-clean-2 |
-| Links apart at alignment | up to 6 rxclk cycles | 0 to 6, 273 alignments in 6 runs, all sample-aligned, latency 53 in every channel | `doc/link_skew.rst` (RTL), signoff-clean-2 |
-| Partition sign-off | SIGNOFF PASS | PASS (26 passed) | signoff-clean-2, signoff-clean-3 |
-| Top sign-off | SIGNOFF PASS | PASS (28 passed) | signoff-clean-2, signoff-clean-3 |
-| Release bars | `signoff run --release` PASS | PASS at both levels (28 and 30 passed) | signoff-clean-2 and signoff-clean-3 databases |
-| Partition setup, SS, 5% OCV | at least 0 | +22.3 ps (func), +287.7 ps (shift) | signoff-clean-2 |
-| Partition hold, FF | at least 0 | +9.0 ps | signoff-clean-2 |
-| Top setup, SS, 5% OCV | at least 0 | +130.1 ps (func), +148.4 ps (shift) | signoff-clean-2 |
-| Top hold, FF | at least 0 | +9.9 ps | signoff-clean-2 |
-| Flat setup and hold across the block | at least 0 | func setup +22.3 ps (SS), hold +9.0 ps (FF); shift setup +148.4 ps; every corner passes | flat_timing.sh, signoff-clean-2 |
-| Signal slew | 320 ps | no pin over, both levels | signoff-clean-2 |
-| Clock slew at the registers, TT | 60 ps | 25.6 ps partition, 32.5 ps top | signoff-clean-2 |
-| Partition clock-pin budget | 65 ps coreclk, 25 ps rxclk at SS | 22.4 to 23.1 ps, 23.8 to 23.9 ps | clock_report.tcl, signoff-clean-2 |
-| DRC, LVS | clean | clean at both levels | signoff-clean-2 |
-| Partition die area | at most 17,600 um2 | 17,440.7 um2 | signoff-clean-2 |
-| Block die area, aspect ratio | at most 94,900 um2, 2.1 to 2.3 | 94,134.5 um2, 2.20:1 | signoff-clean-2 |
-| Partition utilization | 58% | 57.87% | signoff-clean-2 |
-| Channel between partitions | at most 12 um | 11.664 um (all three) | measure_outline.py, signoff-clean-2 |
-| Skew, coreclk in a partition | 80 ps | 37.1 ps at SS | clock_report.tcl, signoff-clean-2 |
-| Skew, coreclk across the block | 100 ps | 62.6 ps at SS, 46.3 ps at FF | clock_report.tcl, signoff-clean-2 |
-| Insertion delay | 350 ps rxclk, 595 ps coreclk | 97.0 ps, 449.4 ps | clock_report.tcl, signoff-clean-2 |
-| Gray pointer buses (8) | 600 ps, spread 150 ps | 129.7 ps, 25.2 ps (SS) | `doc/gray_buses.rst`, signoff-clean-2 |
-| Static IR drop | 3% (2.0% top, 1.0% partition) | top 1.08%, partition 0.51% | signoff-clean-2 |
-| Power, top's workload | reported | 129.2 mW (top, 121.7 mW of it the SRAMs' model), partitions 20.6 mW each | signoff-clean-2 |
-| SLVT share | at most 25% of cells | 21.0% partition, 12.3% top | vt_share.py, signoff-clean-2 |
-| Coverage | 90% of lines and branches | 100%, 100% | signoff-clean-2 |
-| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-clean-2 |
-| Hand-off views agree with flat timing | views check, 10 ps | PASS: the block's late and early models within 8.4 ps at every port group, SS and FF; LEF and GDS checks pass | signoff-clean-3 (and views-derate-1) |
+| Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload` |
+| Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run |
+| Links apart at alignment | up to 6 rxclk cycles | 0 to 6, 273 alignments in 6 runs, all sample-aligned, latency 53 in every channel | `doc/link_skew.rst` (RTL) |
+| Partition sign-off | SIGNOFF PASS | PASS (28 passed) | signoff-clean-5 |
+| Top sign-off | SIGNOFF PASS | PASS (29 passed) | signoff-clean-5 |
+| Partition setup, SS, 5% OCV | at least 0 | +10.1 ps (func), +284.5 ps (shift) | signoff-clean-5 |
+| Partition hold, FF | at least 0 | +6.4 ps | signoff-clean-5 |
+| Top setup, SS, 5% OCV | at least 0 | +116.0 ps (func), +141.7 ps (shift) | signoff-clean-5 |
+| Top hold, FF | at least 0 | +5.8 ps | signoff-clean-5 |
+| Flat setup and hold across the block | at least 0, every group and partition boundary, both modes, SS, TT and FF | func setup +10.1 ps (SS), hold +5.8 ps (FF); shift setup +141.7 ps (SS), hold +5.8 ps (FF); every group and boundary at or above 0 at SS, TT and FF | flat_timing.sh, signoff-clean-5 |
+| Signal slew | 320 ps | partition 281.4 ps (SS); top no pin over its limit, the nearest `u_ch2/scan_in[3]` at 28.4 ps against the model's 50 ps | signoff-clean-5 |
+| Clock slew at the registers, TT | 60 ps | 27.3 ps partition, 37.5 ps top | signoff-clean-5 |
+| Partition clock-pin budget | 65 ps coreclk, 25 ps rxclk at SS | 21.5 to 22.4 ps, 23.8 to 23.9 ps | clock_report.tcl, signoff-clean-5 |
+| DRC, LVS | clean | clean at both levels | signoff-clean-5 |
+| Partition die area | at most 17,600 um2 | 17,440.7 um2 | signoff-clean-5 |
+| Block die area, aspect ratio | at most 94,900 um2, 2.1 to 2.3 | 94,134.5 um2, 2.20:1 | signoff-clean-5 |
+| Partition utilization | 58% | 57.76% (9,898.7 um2 of cells in a 17,138 um2 core) | signoff-clean-5 |
+| Channel between partitions | at most 12 um | 11.664 um (all three) | measure_outline.py, signoff-clean-5 |
+| Skew, coreclk in a partition | 80 ps | 35.5 ps at SS | clock_report.tcl, signoff-clean-5 |
+| Skew, coreclk across the block | 100 ps | 70.5 ps at SS, 57.4 ps at FF | clock_report.tcl, signoff-clean-5 |
+| Insertion delay | 350 ps rxclk, 595 ps coreclk | 97.2 ps, 467.5 ps | clock_report.tcl, signoff-clean-5 |
+| Gray pointer buses (8) | 600 ps, spread 150 ps | 133.4 ps, 33.3 ps | `doc/gray_buses.rst`, signoff-clean-5 |
+| Static IR drop | 3% (2.0% top, 1.0% partition) | top 1.08%, partition 0.52% | signoff-clean-5 |
+| Power, top's workload | reported | 130 mW (top), partitions 20.7 mW each | signoff-clean-5 |
+| SLVT share | at most 25% of cells | 20.0% partition, 10.1% top | vt_share.py, signoff-clean-5 |
+| Coverage | 90% of lines and branches | 100%, 100% (partition 390 lines, 122 branches) | signoff-clean-5 |
+| Mutants | 85% general, 70% control | 93.3%, 90.0% (partition); 96.7%, 95.0% (top) | signoff-clean-5 |
+| Hand-off views agree with flat timing | views check, 10 ps | FAIL: the block's shift scan inputs, 11.3 ps in setup at `scan_in[5]` and 13.2 ps in hold at `scan_en` (SS). The block's func groups at SS and FF and its other shift groups at SS pass; the rest of that run (shift at FF, the partition, abstracts and layouts) ended after this was written and is not quoted | signoff-clean-5 |
 
 ## Open items
 
-Nothing that sign-off judges is open. `signoff/pending` holds two rows of
-the project's own, the views check's misses below. Weaknesses found are left
-in place:
+Sign-off passes at both levels. `signoff/pending` holds one row of the
+project's own, the views check's miss below. Weaknesses found are left in place:
 
-- Until release 1.1 is built, the build of record's top was made and signed
-  off on the partition's nominal models, one clock-to-output delay for both
-  analyses and no derates. Against flat timing, its sign-off reads setup into
-  a partition better (cfg +39.8 ps, align +88.5 ps) and hold out of it better
-  (pm +11.4 ps, tx +12.2 ps at FF), and the rx budgets count from a different
-  reference (signoff-clean-2, boundary table). Flat timing of the block is the
-  check of those paths and passes. The flow now reads the derated models
-  (see Since release 1.0).
-- The views check fails one port group. On the databases of top-models-3
-  with the present scripts, the block's shift model is 22.8 ps optimistic in
-  setup and 18.8 ps pessimistic in hold at `scan_in[5]` (SS), and 11.0 and
-  10.4 ps at FF. Every other section and group passes: the abstracts, the
-  block's func models within 7.9 ps, its other shift groups within 7.8 ps and
-  the partition's own func models within 0.1 ps (`runs/top-models.rst`). The
-  partition's input constraints are scalars taken at a BUFx2's transition,
-  and the top delivers up to the models' 150 ps limit to the partitions' scan
-  inputs. On release 1.0's databases the miss was 80.1 ps at `scan_in[3]`,
-  with 634 ps of transition at the partition's first buffer
-  (views-shift-1). Constraints indexed by input transition, or a tighter
-  limit on the scan inputs, would close it. The row stands in
-  `signoff/pending`.
+- The views check fails one port group. The block's shift model is 11.3 ps
+  optimistic in setup at `scan_in[5]` and 13.2 ps pessimistic in hold at
+  `scan_en` (SS) against flat timing. The partition's input constraints are
+  scalars taken at a BUFx2's transition. The models' 50 ps limit at the
+  partitions' `scan_in` pins took the miss down from 22.8 ps at 150 ps
+  (views-models-3, `runs/top-models.rst`). Constraints indexed by input
+  transition would close it. The row stands in `signoff/pending`.
+- Sign-off takes one Liberty per corner, so the top's hold at SS is read on
+  the partition's late model and setup at FF on the early one. Flat timing of
+  the block runs both checks at every corner and is the check of those paths.
 - The hand-off models' input constraints are scalars taken under a BUFx2
   input transition, and a clock-to-output table is exact only at the
   constraints' 5 fF load. The partition's shift models are checked only
@@ -181,29 +153,35 @@ in place:
   word. Sign-off's bench uses its own model; `link_skew.py` compiles a copy
   with a plain write; the reset check and the scan shift use the model as
   shipped, which neither of them writes.
-- The tree's inner pins at TT see up to 82.6 ps (partition) and 77.2 ps
-  (top, at a BUFx2 clock balance buffer); sign-off judges clock slew only at
-  register pins, where it is 25.6 and 32.5 ps.
-- Each ECO round routes every signal net again, so the route after the last
-  round is judged only by sign-off. It found nothing in signoff-clean-2, two
-  slews in signoff-clean-1 (the margin was then 20%), and one in
-  top-models-3, the top built on the derated models: 333.3 ps against 320 at
-  `channel_split_466/A`, whose net the last route made longer than the round
-  had extracted it (`runs/top-models.rst`). That build passed the other 29
-  checks of sign-off. Release 1.1 needs a step after the last route that
-  repairs such a net without routing everything again.
+- The tree's inner pins at TT see up to 77.9 ps (partition) and 99.2 ps
+  (top, at `clkbuf_leaf_2_coreclk/A`); sign-off judges clock slew only at
+  register pins, where it is 27.3 and 37.5 ps.
+- After the ECO's last route, the slew step can only swap a driver to SLVT.
+  A pin that is still near the limit with an SLVT driver is left to sign-off.
+  In signoff-clean-5 the step stopped on a port in its violator list and
+  swapped nothing; sign-off found no slew over the limit. da684b1 mends the
+  step, which was tried on the stock gcd design only, not on this top.
 - The flow's own `make lvs` is not used (it fails as installed); sign-off's
   LVS traces the GDS's metal and vias to the cells' pins.
 - The link-skew record runs on RTL only, as `doc/link_skew.rst` states; its
   three-seed alignment set was not run on the final netlists.
+- The interface document gives the register access time from the RTL's
+  synchronizers (at most 4 register clock cycles for a register access and 5
+  for a pulse memory access). The bench samples `reg_ack` one edge after it
+  rises and so reads one cycle more. No bench run measures the edge itself.
 
-Mutant survivors: the partition's 1, 24 and 99 and the top's two (the
-inverted `part_low_11[3]` of `cfr_final_clip.v` line 46, and the inverted
-`!rst_n` of `cfr_generator.v` line 31, drawn as 100 at 19c4bf0 and as 101 in
-signoff-clean-1 and signoff-clean-2) are proved equivalent at the ports with
+Mutant survivors. The partition's 1 and 24 and the top's two (the inverted
+`part_low_11[3]` of `cfr_final_clip.v` line 46, and the inverted `!rst_n` of
+`cfr_generator.v` line 31) are proved equivalent at the ports with
 SymbiYosys (`formal/mutants/run_checks.sh`, ten jobs, four of which must fail
-and do). The proofs were not run again on the RTL of ed611b1, adea459 and
-aa759b8, which changes neither mutated line.
+and do). The partition's 98, `rst_n` stuck at 0 in the same clock enable, is
+the mutant that those proofs draw as 99. The proofs read only
+`cfr_generator.v` and `cfr_final_clip.v`, which the mends leave unchanged; they
+were not run again. The partition's 94 is new in this build: stage 1's
+detection clock gate held open (`cfr_stage.v` line 56). It changes only when
+the detection registers are clocked. While the stage is disabled no grant can
+follow, and allocation opens 9 cycles after an enable, once the detection
+pipeline has refilled. That argument has no proof yet.
 
 ## Tools
 
