@@ -109,9 +109,10 @@ endef
 # limit the transition at their inputs. 634 ps from a long top wire made the
 # partition's scan input 80 ps optimistic (views-shift-1).
 MODEL_INPUT_TRANSITION = 150
-# The scan inputs' constraints were 22.8 ps optimistic at 150 ps in shift
-# (views-models-3), so they take a tighter limit.
-MODEL_PIN_TRANSITIONS = --pin-transition 'scan_in.*=50'
+# The scan inputs' constraints, taken at about 11 ps, moved by 0.38 ps for
+# each ps of transition that the top delivered above that (views-scan-1), so
+# the scan inputs take a tight limit.
+MODEL_PIN_TRANSITIONS = --pin-transition 'scan_in.*=25' --pin-transition 'scan_en=25'
 
 model_timing = VIEW_NAME=$(1) VIEW_ODB=$(2) VIEW_SDC=$(3) VIEW_OUT=$(4) VIEW_MODE=$(5) \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -no_init -no_splash -threads $(TOP_THREADS) -exit $(CURDIR)/flow/model_timing.tcl
@@ -180,11 +181,12 @@ views-check:
 	$(KLAYOUT_PYTHON) scripts/check_views.py --views $(VIEWS_DIR) --work $(VIEWS_CHECK_DIR) \
 	  --threads $(VIEWS_CHECK_THREADS) --python-odb $(PYTHON)
 
-# Sign-off from a clean checkout: both levels to GDS with their views, the
-# signoff command at both levels, then the project's own checks. Every step
-# runs; the target fails at the end if any of them failed.
+# Sign-off from a clean checkout: both levels to GDS with their views, then
+# the signoff command and the project's own checks side by side. The top's
+# sign-off reads the partition's, so those two run in turn. Every step runs;
+# the target fails at the end if any of them failed.
 signoff: views-build
-	$(MAKE) -k signoff-runs own-checks views-check link-skew
+	$(MAKE) -k -j4 signoff-runs own-checks views-check link-skew
 
 signoff-runs:
 	status=0; \

@@ -202,7 +202,7 @@ proc insert_clock_delay {iterm count} {
 
   # A partition's clock pin carries its whole root net, so the last buffer of
   # its chain is a strong one. A BUFx2 there gave 86 ps of slew at the pin at
-  # SS against the partition's 65 ps budget (top-route-6 on the corrected views).
+  # SS (top-route-6 on the corrected views), where the budget is now 30 ps.
   if {[[[$iterm getInst] getMaster] isBlock]} {
     $buffer swapMaster $::partition_driver
   }

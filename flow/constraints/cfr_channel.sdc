@@ -69,10 +69,12 @@ if {$scan_state ne "free"} {
 # transition budget for the timing views. The views are written without the
 # driving cells (the top drives the pins with its own tree), and OpenSTA then
 # applies the budget, which it ignores while a driving cell is set. Each
-# figure is the SS slew at the partition's root buffers in flat timing of the
-# routed top, less what the pin's own wire adds, rounded up by about 3 ps. The
-# top's clock report holds its tree to these figures at every partition pin.
-set coreclk_pin_transition 65
+# figure is the SS slew that the top's tree gives at the pin on the partition's
+# view (21.5 to 22.4 ps on coreclk, 23.8 to 23.9 ps on rxclk in signoff-clean-5),
+# rounded up. At 65 ps on coreclk the views placed the partition's registers
+# 3 ps later than flat timing does. The top's clock report holds its tree to
+# these figures at every partition pin.
+set coreclk_pin_transition 30
 set rxclk_pin_transition 25
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {coreclk rxclk}]
 set_input_transition $coreclk_pin_transition [get_ports coreclk]
