@@ -371,12 +371,15 @@ lumped load, and a driver is slower into that wire's RC, so the difference
 for a BUFx2 is kept in the constraints (up to 7.9 ps at SS on the
 partition's longest configuration input wires, run views-cfg-1). The
 constraints hold only near that transition, so every input pin of a model
-carries a ``max_transition`` of 150 ps, and every ``scan_in`` pin one of 50
-ps, which the chip's repair and timing then keep. The top builds to the same
+carries a ``max_transition`` of 150 ps, and every ``scan_in`` and ``scan_en``
+pin one of 25 ps, which the chip's repair and timing then keep. The top builds to the same
 limits at the partition's pins. Before any limit was set, a long scan wire at
 the top gave a partition pin 646 ps of transition, and the model's setup at
 that input was 80 ps optimistic (run views-shift-1). At 150 ps the block's
-shift model was still 22.8 ps optimistic at ``scan_in[5]`` (views-models-3).
+shift model was still 22.8 ps optimistic at ``scan_in[5]`` (views-models-3),
+and at 50 ps 11.3 ps (signoff-clean-5). There the first gate inside the
+partition slowed by about 0.38 ps for each ps of transition above the 11 ps
+at which the constraints are taken (views-scan-1).
 
 Each mode has its own models, because a Liberty model holds one set of
 constraints. The func models time the block at 1.2288 GHz with the scan chains
@@ -408,11 +411,11 @@ handed-off netlists and SPEF at every port, at SS and FF, within 10 ps:
   under its own constraints.
 
 Both sides read the level's constraints as its views were written. The clock
-ports have no driving cell and take the transition budgets of the SDC (65 ps
+ports have no driving cell and take the transition budgets of the SDC (30 ps
 on the partition's ``coreclk``, 25 ps on ``rxclk``, an ideal edge at the top),
 and the data inputs stay behind the SDC's BUFx2. The BUFx4 that drives the
 clock ports for a level's own sign-off would start the flat clock differently
-from the model's, by 6.7 ps on the partition's core clock at SS.
+from the model's.
 
 For each port group (the links, the outputs, the register port, SYSREF and
 scan at the top, and the link, output, pulse memory, configuration and status

@@ -506,7 +506,7 @@ from 258 to 504 ps (top-eco-1). So the top's tree is built in three steps:
    group lies within 10 ps of the latest. The last buffer ahead of a
    partition pin is a BUFx12f, because the pin carries the partition's whole
    root net and must see no more than the partition's clock-pin budget
-   (65 ps on coreclk at SS).
+   (30 ps on coreclk at SS).
 
 After the routed top's ECO, a leaf buffer that the repair left more than
 60 um from one of its registers moves to their centre again, and only its
@@ -515,8 +515,11 @@ nets are routed again.
 The partition's views carry its internal clock latency and its clock pin's
 load. They are written from the routed partition with its extraction read
 back and with the clock pins' transition budget from the partition's
-constraints (65 ps coreclk, 25 ps rxclk), so that their clock latency and
-pin load agree with flat timing (views-flat-1). The top's own clock report
+constraints (30 ps coreclk, 25 ps rxclk), so that their clock latency and
+pin load agree with flat timing (views-flat-1). Each budget lies a few ps
+above the slew that the top's tree gives at the pin. A budget far above it
+places the partition's registers later in the views than in flat timing, by
+3 ps at 65 ps on coreclk (views-scan-1). The top's own clock report
 checks the budget at every partition clock pin. A view as
 ``write_timing_model`` writes it has one clock-to-output delay for both
 analyses, the latest, and constraints that the top's derates do not reach.
@@ -530,8 +533,9 @@ and TT and the early one at FF, and derates them no further. Hold out of a
 partition then agrees with flat timing within 4 ps, and the pm paths hold at
 +17.3 ps in flat timing without the SRAM margin, which is gone
 (top-models-2). The models limit the transition at their inputs to 150 ps,
-so the top's repair keeps its long wires into the partitions inside the
-range where the models' input constraints hold. The block's flat timing in
+and at the scan inputs to 25 ps, so the top's repair keeps its long wires
+into the partitions inside the range where the models' input constraints
+hold. The block's flat timing in
 both modes and every corner stays the check of the boundary paths.
 
 In the routed top of record (signoff-clean-2), flat timing puts every

@@ -54,6 +54,7 @@ top-models-3      GDS, sign-off      +129.8     0          +12.8      0        0
 signoff-clean-4   partition GRT      -32.8      -3,793     n/a        n/a      n/a    n/a       n/a
 flat-check-1      analysis           -63.8      -5,118     -0.2       n/a      n/a    n/a       n/a
 signoff-clean-5   GDS, sign-off      +116.0     0          +5.8       0        0      12,727    1,701
+views-scan-1      analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -116,7 +117,8 @@ repair (WNS and TNS are that repair's). flat-check-1 runs the mended flat
 timing check on the partition's placed database, before repair, and sees it
 fail. signoff-clean-5 is the clean ``make signoff`` of 9d40261, the build of
 record: SIGNOFF PASS at both levels, its figures the top's (the partition:
-setup +10.1 ps, hold +6.4 ps, 79,210 cells).
+setup +10.1 ps, hold +6.4 ps, 79,210 cells). views-scan-1 takes apart the
+views check's miss at the block's scan inputs in that build.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
@@ -128,7 +130,7 @@ and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
 ``abstract-1.rst``, ``repeat-1.rst``,
 ``views-shift-1.rst``, ``views-cfg-1.rst``, ``top-models.rst`` (top-models-1
 to top-models-3), ``flat-check-1.rst``, ``signoff-clean-5.rst``
-(signoff-clean-4 and signoff-clean-5).
+(signoff-clean-4 and signoff-clean-5), ``views-scan-1.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
 ``layout_channel_route.png`` and ``layout_top_route.png`` (both from
 signoff-clean-5), ``review_ngen4_keepout.png``.
