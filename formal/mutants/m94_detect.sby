@@ -1,0 +1,20 @@
+[options]
+mode prove
+depth 6
+
+[engines]
+smtbmc yices
+
+[script]
+read -formal cfr_csa_tree.v cfr_overlap_add.v
+read -formal generators.v stages.v
+read -formal stage_harness.sv
+chparam -set REFILL4 0 -set CHECK 0 -set MIN_RESET 16 stage_harness
+prep -top stage_harness
+
+[files]
+../../rtl/cfr_csa_tree.v
+../../rtl/cfr_overlap_add.v
+generators.v
+stages.v
+stage_harness.sv
