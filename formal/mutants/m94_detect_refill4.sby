@@ -14,8 +14,8 @@ chparam -set REFILL4 1 -set CHECK 2 -set MIN_RESET 16 stage_harness
 prep -top stage_harness
 
 [files]
-../../rtl/cfr_csa_tree.v
-../../rtl/cfr_overlap_add.v
+cfr_csa_tree.v
+cfr_overlap_add.v
 generators.v
 stages.v
 stage_harness.sv

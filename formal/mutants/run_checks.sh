@@ -7,7 +7,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$root/build/formal_mutants
 mkdir -p "$work"
 cp "$root"/formal/mutants/*.sby "$root"/formal/mutants/harness.sv "$root"/formal/mutants/clip_harness.sv \
-  "$root"/formal/mutants/stage_harness.sv "$root"/formal/mutants/stub_multiplier.v "$work"/
+  "$root"/formal/mutants/stage_harness.sv "$root"/formal/mutants/stub_multiplier.v \
+  "$root"/rtl/cfr_csa_tree.v "$root"/rtl/cfr_overlap_add.v "$work"/
 cd "$work"
 python3 "$root/formal/mutants/make_generators.py" "$root/rtl/cfr_generator.v" || exit 1
 python3 "$root/formal/mutants/make_final_clips.py" "$root/rtl/cfr_final_clip.v" || exit 1
