@@ -61,7 +61,13 @@ top-grt: top-cts
 top-route: top-cts
 	$(TOP_FLOW) route
 
+# A last setup repair by Vt swap on the filled database; when it changes a cell,
+# the final report and the GDS are written again
+TOP_LOGS = $(TOP_WORK)/logs/asap7/cfr_top/base
 top-final: top-route
+	$(TOP_FLOW) finish
+	$(TOP_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cfr_top/setup_swap.tcl RUN_LOG_NAME_STEM=6_2_setup_swap
+	grep -q "setup_swap.tcl: done" $(TOP_LOGS)/6_2_setup_swap.log
 	$(TOP_FLOW) finish
 
 top-early: top-place

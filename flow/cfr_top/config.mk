@@ -114,6 +114,11 @@ export ECO_ROUNDS = 3
 # After the last route, drivers of pins within this many percent of the cells'
 # 320 ps slew limit take SLVT (slew_swap.tcl)
 export ROUTE_SLEW_MARGIN = 10
+
+# Setup paths of the final top below this slack (ps) take SLVT on their
+# cells (setup_swap.tcl, after the fill)
+export SETUP_SWAP_MARGIN = 15
+
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 # Timing repair would take out the buffers that split nets between channels
