@@ -16,11 +16,12 @@ Outline and keep-out
 
 The block is 455.152 x 206.82 um (2.20:1) and each partition 92.016 x
 189.54 um, as the design plan derives them (section Size and outline) and the
-build of record made them (signoff-clean-2, commit aa759b8, repeated exactly
-by signoff-clean-3 at commit 31bb7f0, release 1.0).
+builds made them (signoff-clean-2, commit aa759b8, repeated exactly by
+signoff-clean-3 at commit 31bb7f0, release 1.0, and kept by every build
+since, signoff-clean-6 among them).
 Pins, SRAMs, straps and the keep-out are placed by query from the die and the
-partitions' positions. The coordinates and latencies quoted below were read
-from the hand-off views and flat timing of that build.
+partitions' positions. The coordinates quoted below were read from the
+hand-off views of signoff-clean-2, and each figure names its run.
 
 =============== ===================== ========== =====================
 Level           Die (um)              Ratio      Run
@@ -162,14 +163,14 @@ source latency, so the chip delivers each clock to its pin as an edge at time
 zero, driven as by a BUFx4 (the driving cell of the block's constraints), and
 balances its own trees to the block's pins. The insertion delay inside the
 block, from the pin to the clock pins of the registers and SRAMs, is taken
-from flat timing of signoff-clean-2 (``build/flat/top_clocks/clock_report.txt``):
+from flat timing of signoff-clean-6 (``build/flat/top_clocks/clock_report.txt``):
 
 =========== ============================ ============================
 Clock       SS, min / mean / max (ps)    FF, min / mean / max (ps)
 =========== ============================ ============================
-coreclk     386.8 / 422.9 / 449.4        255.6 / 280.2 / 301.9
-rxclk0-3    87.0 / 92.1 / 97.0           53.5 / 58.6 / 63.8
-regclk      72.1 / 73.8 / 74.9           43.2 / 44.9 / 46.0
+coreclk     410.8 / 433.6 / 468.7        270.8 / 285.8 / 314.5
+rxclk0-3    86.7 / 92.5 / 97.2           53.0 / 58.9 / 63.5
+regclk      64.1 / 66.2 / 67.4           38.6 / 40.8 / 42.0
 =========== ============================ ============================
 
 coreclk's figures include the pulse SRAMs and every partition flop. The SRAMs'
@@ -182,8 +183,8 @@ The budgets in ``flow/constraints/cfr_top.sdc`` are counted from the block's
 mean clock arrival, not from the clock pin. Each input and output delay names
 a reference register whose clock arrival lies nearest the mean of its domain.
 At the pin, a budget therefore moves by that reference latency. Flat timing
-of signoff-clean-2 gives these mean arrivals, from which the reference
-registers are chosen (the written SDC names each one; its late and early
+of signoff-clean-2 gave these mean arrivals, from which the reference
+registers were chosen (the written SDC names each one; its late and early
 arrivals carry the 5% derates):
 
 =========== ================= =================
@@ -455,14 +456,13 @@ Estimates and open items
   ``write_timing_model`` wrote, which lumps the wire inside to the pin into
   the pin's capacitance (up to 16.5 ps of delay on ``scan_out[7]`` at that
   load).
-- The block's shift models miss the 10 ps at the scan inputs, by 11.3 ps in
-  setup at ``scan_in[5]`` and 13.2 ps in hold at ``scan_en`` (SS, run
-  signoff-clean-5). The partition's input constraints are scalars taken at a
-  BUFx2's transition. With the models' 50 ps limit at the partitions'
-  ``scan_in`` pins the miss fell from 22.8 ps at a 150 ps limit
-  (views-models-3), and from 80.1 ps with no limit (views-shift-1). The views
-  check keeps this group failing, and shift timing of the scan inputs must
-  come from the netlist.
+- The partition's input constraints are scalars taken at a BUFx2's
+  transition, so the models hold only while the level above drives their
+  inputs sharply. At the scan inputs the block's shift models missed the
+  10 ps by 11.3 ps in setup and 13.2 ps in hold with a 50 ps limit
+  (signoff-clean-5), 22.8 ps with 150 ps (views-models-3) and 80.1 ps with
+  none (views-shift-1). With the 25 ps limit and the 30 ps coreclk budget
+  they are within 5.5 ps (signoff-clean-6).
 - The partition's shift models are checked through the block only, and the
   typical corner of every model is compared with the slow one for its arcs
   only. Flat timing runs at SS and FF.

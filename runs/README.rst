@@ -55,6 +55,7 @@ signoff-clean-4   partition GRT      -32.8      -3,793     n/a        n/a      n
 flat-check-1      analysis           -63.8      -5,118     -0.2       n/a      n/a    n/a       n/a
 signoff-clean-5   GDS, sign-off      +116.0     0          +5.8       0        0      12,727    1,701
 views-scan-1      analysis           n/a        n/a        n/a        n/a      n/a    n/a       n/a
+signoff-clean-6   GDS, sign-off      +63.1      0          +7.1       0        0      12,996    1,726
 ================= ================== ========== ========== ========== ======== ====== ========= ==========
 
 The overflow of top-place-1 is from a trial global route of the placed top.
@@ -118,7 +119,10 @@ timing check on the partition's placed database, before repair, and sees it
 fail. signoff-clean-5 is the clean ``make signoff`` of 9d40261, the build of
 record: SIGNOFF PASS at both levels, its figures the top's (the partition:
 setup +10.1 ps, hold +6.4 ps, 79,210 cells). views-scan-1 takes apart the
-views check's miss at the block's scan inputs in that build.
+views check's miss at the block's scan inputs in that build. signoff-clean-6
+builds the top again on partition views with the new coreclk budget and scan
+input limits, adds a last setup stage by Vt swap, and is the build of record:
+SIGNOFF PASS at both levels, with every own check passing.
 
 Records: ``channel-synth.rst``, ``channel-place.rst``, ``ci-gpl.rst``,
 ``top-place.rst``, ``channel-route-1.rst``, ``channel-route-2.rst``,
@@ -130,7 +134,8 @@ and top-route-6), ``channel-route-3.rst``, ``views-flat.rst`` (views-flat-1),
 ``abstract-1.rst``, ``repeat-1.rst``,
 ``views-shift-1.rst``, ``views-cfg-1.rst``, ``top-models.rst`` (top-models-1
 to top-models-3), ``flat-check-1.rst``, ``signoff-clean-5.rst``
-(signoff-clean-4 and signoff-clean-5), ``views-scan-1.rst``.
+(signoff-clean-4 and signoff-clean-5), ``views-scan-1.rst``,
+``signoff-clean-6.rst``.
 Pictures: ``layout_channel_place.png``, ``layout_top_place.png``,
-``layout_channel_route.png`` and ``layout_top_route.png`` (both from
-signoff-clean-5), ``review_ngen4_keepout.png``.
+``layout_channel_route.png`` (signoff-clean-5, the partition of record) and
+``layout_top_route.png`` (signoff-clean-6), ``review_ngen4_keepout.png``.

@@ -9,26 +9,26 @@ in ASAP7 with OpenROAD-flow-scripts: a channel partition hardened once and
 placed four times, and a top with the register bridge, SYSREF alignment,
 registers and eight pulse SRAMs.
 
-![Routed top of record: four partitions, SRAM channels, south strip and keep-out (signoff-clean-5, M2 to M4)](runs/layout_top_route.png)
+![Routed top of record: four partitions, SRAM channels, south strip and keep-out (signoff-clean-6, M2 to M4)](runs/layout_top_route.png)
 
-**Build of record: commit 9d40261.** It was built and signed off in one clean
-`make signoff` (signoff-clean-5, `runs/signoff-clean-5.rst`, 5 h on 8
-threads, its last steps side by side as the record says):
+**Build of record: commit e407e0e.** Its top and hand-off views were built
+from a clean build folder and signed off in signoff-clean-6
+(`runs/signoff-clean-6.rst`). The partition's layout is that of
+signoff-clean-5, a clean `make signoff` of 9d40261, because its flow's inputs
+have not changed since but for one line that the flow ignores. Verdicts:
 
-    SIGNOFF PASS cfr_channel: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cfr_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS cfr_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The own checks pass on those databases but one: the four-state reset, scan
-shift through every chain, SLVT share, flat timing of both levels with the
-Gray buses (it now fails on any negative slack), the clock reports, the
-outline and the link-skew record. The views check fails at the block's shift
-scan inputs, by 11.3 ps in setup and 13.2 ps in hold at SS against its 10 ps
-(see Open items); the sections that it ran after these figures were taken
-are not quoted here. `signoff run --release` was not run on
-this build.
+The own checks pass on those databases: the four-state reset, scan shift
+through every chain, SLVT share, flat timing of both levels with the Gray
+buses, the clock reports, the outline, the link-skew record and the views
+check. The views check now holds every model to flat timing within 5.5 ps,
+against its 10 ps, the block's scan inputs among them (11.3 and 13.2 ps in
+signoff-clean-5). `signoff run --release` was not run on this build.
 
 Release 1.0 (commit 31bb7f0, signoff-clean-3) was the build of record before
-it. The commits after it mend three faults found against the specification,
+these mends. The commits after it mend three faults found against the specification,
 each with a bench test or a run that failed before the mend:
 
 - Samples before the stream. A peak near the start of a stream put pulse terms
@@ -64,13 +64,21 @@ The same build carries the work that had been made ready for release 1.1:
   every corner, covers them. The flow's extra 25 ps of hold uncertainty at the
   pulse SRAMs is gone (`runs/top-models.rst`).
 - Every model limits the transition at its inputs to 150 ps, and at the
-  partition's `scan_in` pins to 50 ps, the range in which its scalar input
-  constraints hold.
+  scan inputs (`scan_in`, `scan_en`) to 25 ps, the range in which its scalar
+  input constraints hold. The partition's views are written at a 30 ps
+  coreclk budget, a little above the 22 ps that the top's tree gives there.
+  Both close the views check's miss at the block's scan inputs
+  (`runs/views-scan-1.rst`).
 - After the ECO's last route, drivers of pins within 10% of the 320 ps slew
   limit take the SLVT flavour of their cell, which needs no new routing
   (`flow/cfr_top/slew_swap.tcl`). Before it, a net that the last ECO round
   added could come out over the limit (333.3 ps in top-models-3). In
-  signoff-clean-5 this step swapped nothing (see Open items).
+  signoff-clean-6 it found no pin near a limit.
+- A last stage of `make top-final` gives the cells on any setup path below
+  15 ps the SLVT flavour of their cell, again with no new routing
+  (`flow/cfr_top/setup_swap.tcl`). In signoff-clean-6 the last route had
+  left one path across the block at -27.3 ps, and 11 cells on it were
+  swapped.
 - The abstracts obstruct the level's own layers only, leave the PLL keep-out
   open on every layer, and carry `VDD` and `VSS` as power and ground pins
   (`runs/abstract-1.rst`).
@@ -88,62 +96,59 @@ partition's buffer read side and stages and the top's SYSREF sequencer
 | Level | Die (um) | Core (um) | Area (um2) | Cells (synthesis / routed) |
 |---|---|---|---|---|
 | Partition | 92.016 x 189.54 (1:2.06) | 90.936 x 188.46 | 17,440.7 | 74,002 / 79,210, 57.76% of the core |
-| Block | 455.152 x 206.82 (2.20:1) | 454.248 x 205.74 | 94,134.5 | top 7,661 / 12,727, with four partitions of 79,210 routed |
+| Block | 455.152 x 206.82 (2.20:1) | 454.248 x 205.74 | 94,134.5 | top 7,661 / 12,996, with four partitions of 79,210 routed |
 
 ## Targets and results
 
-Figures come from signoff-clean-5 (commit 9d40261), the clean `make signoff`
-of record, and from the own checks that it ran, unless the row names another
-run.
+Figures come from signoff-clean-6 (commit e407e0e) and the own checks that it
+ran, unless the row names another run. The partition's figures are those of
+its layout from signoff-clean-5, and its sign-off in signoff-clean-6 gave the
+same.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput per channel | 2 samples per cycle, no stalls | 2.000 | bench `+test=workload` |
 | Release to output port | at most 54 cycles, equal in every channel | 53, spread 0 | every aligning bench run |
 | Links apart at alignment | up to 6 rxclk cycles | 0 to 6, 273 alignments in 6 runs, all sample-aligned, latency 53 in every channel | `doc/link_skew.rst` (RTL) |
-| Partition sign-off | SIGNOFF PASS | PASS (28 passed) | signoff-clean-5 |
-| Top sign-off | SIGNOFF PASS | PASS (29 passed) | signoff-clean-5 |
-| Partition setup, SS, 5% OCV | at least 0 | +10.1 ps (func), +284.5 ps (shift) | signoff-clean-5 |
-| Partition hold, FF | at least 0 | +6.4 ps | signoff-clean-5 |
-| Top setup, SS, 5% OCV | at least 0 | +116.0 ps (func), +141.7 ps (shift) | signoff-clean-5 |
-| Top hold, FF | at least 0 | +5.8 ps | signoff-clean-5 |
-| Flat setup and hold across the block | at least 0, every group and partition boundary, both modes, SS, TT and FF | func setup +10.1 ps (SS), hold +5.8 ps (FF); shift setup +141.7 ps (SS), hold +5.8 ps (FF); every group and boundary at or above 0 at SS, TT and FF | flat_timing.sh, signoff-clean-5 |
-| Signal slew | 320 ps | partition 281.4 ps (SS); top no pin over its limit, the nearest `u_ch2/scan_in[3]` at 28.4 ps against the model's 50 ps | signoff-clean-5 |
-| Clock slew at the registers, TT | 60 ps | 27.3 ps partition, 37.5 ps top | signoff-clean-5 |
-| Partition clock-pin budget | 65 ps coreclk, 25 ps rxclk at SS | 21.5 to 22.4 ps, 23.8 to 23.9 ps | clock_report.tcl, signoff-clean-5 |
-| DRC, LVS | clean | clean at both levels | signoff-clean-5 |
-| Partition die area | at most 17,600 um2 | 17,440.7 um2 | signoff-clean-5 |
-| Block die area, aspect ratio | at most 94,900 um2, 2.1 to 2.3 | 94,134.5 um2, 2.20:1 | signoff-clean-5 |
-| Partition utilization | 58% | 57.76% (9,898.7 um2 of cells in a 17,138 um2 core) | signoff-clean-5 |
-| Channel between partitions | at most 12 um | 11.664 um (all three) | measure_outline.py, signoff-clean-5 |
-| Skew, coreclk in a partition | 80 ps | 35.5 ps at SS | clock_report.tcl, signoff-clean-5 |
-| Skew, coreclk across the block | 100 ps | 70.5 ps at SS, 57.4 ps at FF | clock_report.tcl, signoff-clean-5 |
-| Insertion delay | 350 ps rxclk, 595 ps coreclk | 97.2 ps, 467.5 ps | clock_report.tcl, signoff-clean-5 |
-| Gray pointer buses (8) | 600 ps, spread 150 ps | 133.4 ps, 33.3 ps | `doc/gray_buses.rst`, signoff-clean-5 |
-| Static IR drop | 3% (2.0% top, 1.0% partition) | top 1.08%, partition 0.52% | signoff-clean-5 |
-| Power, top's workload | reported | 130 mW (top), partitions 20.7 mW each | signoff-clean-5 |
-| SLVT share | at most 25% of cells | 20.0% partition, 10.1% top | vt_share.py, signoff-clean-5 |
-| Coverage | 90% of lines and branches | 100%, 100% (partition 390 lines, 122 branches) | signoff-clean-5 |
-| Mutants | 85% general, 70% control | 93.3%, 90.0% (partition); 96.7%, 95.0% (top) | signoff-clean-5 |
-| Hand-off views agree with flat timing | views check, 10 ps | FAIL: the block's shift scan inputs, 11.3 ps in setup at `scan_in[5]` and 13.2 ps in hold at `scan_en` (SS). The block's func groups at SS and FF and its other shift groups at SS pass; the rest of that run (shift at FF, the partition, abstracts and layouts) ended after this was written and is not quoted | signoff-clean-5 |
+| Partition sign-off | SIGNOFF PASS | PASS (27 passed, record not compared) | signoff-clean-6 |
+| Top sign-off | SIGNOFF PASS | PASS (29 passed) | signoff-clean-6 |
+| Partition setup, SS, 5% OCV | at least 0 | +10.1 ps (func), +284.5 ps (shift) | signoff-clean-6 |
+| Partition hold, FF | at least 0 | +6.4 ps | signoff-clean-6 |
+| Top setup, SS, 5% OCV | at least 0 | +63.1 ps (func), +197.9 ps (shift) | signoff-clean-6 |
+| Top hold, FF | at least 0 | +7.1 ps | signoff-clean-6 |
+| Flat setup and hold across the block | at least 0, every group and partition boundary, both modes, SS, TT and FF | func setup +10.1 ps (SS), hold +7.1 ps (FF); shift setup +197.9 ps (SS), hold +7.1 ps (FF); every group and boundary at or above 0 at SS, TT and FF | flat_timing.sh, signoff-clean-6 |
+| Signal slew | 320 ps | partition 281.4 ps (SS); top no pin over its limit, the nearest `u_ch1/scan_in[4]` at 17.1 ps against the model's 25 ps | signoff-clean-6 |
+| Clock slew at the registers, TT | 60 ps | 27.3 ps partition, 36.4 ps top | signoff-clean-6 |
+| Partition clock-pin budget | 30 ps coreclk, 25 ps rxclk at SS | 21.6 to 22.4 ps, 23.8 to 23.9 ps | clock_report.tcl, signoff-clean-6 |
+| DRC, LVS | clean | clean at both levels | signoff-clean-6 |
+| Partition die area | at most 17,600 um2 | 17,440.7 um2 | signoff-clean-6 |
+| Block die area, aspect ratio | at most 94,900 um2, 2.1 to 2.3 | 94,134.5 um2, 2.20:1 | signoff-clean-6 |
+| Partition utilization | 58% | 57.76% (9,898.7 um2 of cells in a 17,138 um2 core) | signoff-clean-6 |
+| Channel between partitions | at most 12 um | 11.664 um (all three) | measure_outline.py, signoff-clean-6 |
+| Skew, coreclk in a partition | 80 ps | 35.5 ps at SS | clock_report.tcl, signoff-clean-6 |
+| Skew, coreclk across the block | 100 ps | 57.9 ps at SS, 43.7 ps at FF | clock_report.tcl, signoff-clean-6 |
+| Insertion delay | 350 ps rxclk, 595 ps coreclk | 97.2 ps, 468.7 ps | clock_report.tcl, signoff-clean-6 |
+| Gray pointer buses (8) | 600 ps, spread 150 ps | 133.4 ps, 33.4 ps | `doc/gray_buses.rst`, signoff-clean-6 |
+| Static IR drop | 3% (2.0% top, 1.0% partition) | top 1.08%, partition 0.52% | signoff-clean-6 |
+| Power, top's workload | reported | 130 mW (top), partitions 20.7 mW each | signoff-clean-6 |
+| SLVT share | at most 25% of cells | 20.0% partition, 10.7% top | vt_share.py, signoff-clean-6 |
+| Coverage | 90% of lines and branches | 100%, 100% (partition 390 lines, 122 branches) | signoff-clean-6 |
+| Mutants | 85% general, 70% control | 93.3%, 95.0% (partition); 96.7%, 95.0% (top) | signoff-clean-6 |
+| Hand-off views agree with flat timing | views check, 10 ps | PASS: worst 5.5 ps in the block's func and shift models (SS), 3.8 ps at FF, 0.1 ps in the partition's func models; the block's scan inputs 5.5 ps (13.2 ps in signoff-clean-5) | signoff-clean-6 |
 
 ## Open items
 
-Sign-off passes at both levels. `signoff/pending` holds one row of the
-project's own, the views check's miss below. Weaknesses found are left in place:
+Sign-off passes at both levels, and so does every own check.
+`signoff/pending` is empty. Weaknesses found are left in place:
 
-- The views check fails one port group. The block's shift model is 11.3 ps
-  optimistic in setup at `scan_in[5]` and 13.2 ps pessimistic in hold at
-  `scan_en` (SS) against flat timing. The partition's input constraints are
-  scalars taken at a BUFx2's transition. The models' 50 ps limit at the
-  partitions' `scan_in` pins took the miss down from 22.8 ps at 150 ps
-  (views-models-3, `runs/top-models.rst`). Constraints indexed by input
-  transition would close it. The row stands in `signoff/pending`.
 - Sign-off takes one Liberty per corner, so the top's hold at SS is read on
   the partition's late model and setup at FF on the early one. Flat timing of
   the block runs both checks at every corner and is the check of those paths.
 - The hand-off models' input constraints are scalars taken under a BUFx2
-  input transition, and a clock-to-output table is exact only at the
+  input transition (about 11 ps), which holds within the views check's 10 ps
+  only while the level above drives the pins sharply: 25 ps at most at the
+  scan inputs, where the first gate slowed by 0.38 ps for each ps of extra
+  transition (views-scan-1). A clock-to-output table is exact only at the
   constraints' 5 fF load. The partition's shift models are checked only
   through the block, and the typical corner only for its arcs.
 - The pulse SRAM has only a typical timing view and an abstract: its timing
@@ -153,14 +158,17 @@ project's own, the views check's miss below. Weaknesses found are left in place:
   word. Sign-off's bench uses its own model; `link_skew.py` compiles a copy
   with a plain write; the reset check and the scan shift use the model as
   shipped, which neither of them writes.
-- The tree's inner pins at TT see up to 77.9 ps (partition) and 99.2 ps
-  (top, at `clkbuf_leaf_2_coreclk/A`); sign-off judges clock slew only at
-  register pins, where it is 27.3 and 37.5 ps.
-- After the ECO's last route, the slew step can only swap a driver to SLVT.
-  A pin that is still near the limit with an SLVT driver is left to sign-off.
-  In signoff-clean-5 the step stopped on a port in its violator list and
-  swapped nothing; sign-off found no slew over the limit. da684b1 mends the
-  step, which was tried on the stock gcd design only, not on this top.
+- The tree's inner pins at TT see up to 77.9 ps (partition) and 173.5 ps
+  (top, at `clock_delay_423/A`, a BUFx2 of a delay chain); sign-off judges
+  clock slew only at register pins, where it is 27.3 and 36.4 ps.
+- After the ECO's last route, the slew and setup stages can only swap cells
+  to SLVT. A pin still near its slew limit, or a path still below 15 ps, with
+  every cell already SLVT is left to sign-off. Neither stage checks hold
+  after its swaps; in signoff-clean-6 the 11 swapped cells lie on one long
+  path, and hold at FF is +7.1 ps.
+- The partition's layout in the build of record comes from signoff-clean-5.
+  Its own flow was not run again at e407e0e; its inputs differ only in the
+  coreclk budget line, which the flow ignores behind its driving cell.
 - The flow's own `make lvs` is not used (it fails as installed); sign-off's
   LVS traces the GDS's metal and vias to the cells' pins.
 - The link-skew record runs on RTL only, as `doc/link_skew.rst` states; its
@@ -173,15 +181,22 @@ project's own, the views check's miss below. Weaknesses found are left in place:
 Mutant survivors. The partition's 1 and 24 and the top's two (the inverted
 `part_low_11[3]` of `cfr_final_clip.v` line 46, and the inverted `!rst_n` of
 `cfr_generator.v` line 31) are proved equivalent at the ports with
-SymbiYosys (`formal/mutants/run_checks.sh`, ten jobs, four of which must fail
-and do). The partition's 98, `rst_n` stuck at 0 in the same clock enable, is
-the mutant that those proofs draw as 99. The proofs read only
-`cfr_generator.v` and `cfr_final_clip.v`, which the mends leave unchanged; they
-were not run again. The partition's 94 is new in this build: stage 1's
-detection clock gate held open (`cfr_stage.v` line 56). It changes only when
-the detection registers are clocked. While the stage is disabled no grant can
-follow, and allocation opens 9 cycles after an enable, once the detection
-pipeline has refilled. That argument has no proof yet.
+SymbiYosys (`formal/mutants/run_checks.sh`, thirteen jobs, five of which must
+fail and do; all ran at 8fb478f). The partition's 98, `rst_n` stuck at 0 in
+the same clock enable, is the mutant that those proofs draw as 99.
+
+The partition's 94 holds stage 1's detection clock gate open (`cfr_stage.v`
+line 56). Sign-off's own run proved it equivalent in signoff-clean-6 and
+left it a survivor in signoff-clean-5. The project's proof (`m94_detect`,
+k-induction) shows the stage's ports (`out_data`, `parity_error`,
+`peak_drop`, `gen_busy`, `pm_read`, `pm_addr`) and what a generator loads
+(grant, peak lane and scale) equal in every cycle after the first core
+reset. It assumes only that this reset lasts the interface's 16 cycles and
+that `scan_en` is low. The delay lines, pulse words, multipliers and root
+tables are free inputs paired between the two copies. A cover run reaches a
+grant on the first cycle that allocation allows after an enable, with the
+original's detection registers stale. With allocation opening 4 cycles after
+an enable instead of 9, the same check fails, as it must.
 
 ## Tools
 
@@ -202,13 +217,13 @@ four-state reset simulation, the partition through global placement with its
 constraint, supply and floorplan checks and a scan shift through its five
 chains, `signoff run --early` on both levels, the top through its floorplan
 with its floorplan check, and the mutants at the top. Clean-clone trials took
-17 to 23 minutes.
+17 to 25 minutes on an idle machine, and 35 minutes beside a full build.
 
 Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels to GDS, the hand-off views, `signoff run --record` at both levels, the own checks, the views check and the link-skew record, each run to the end (about 5 hours on 8 threads) |
+| `make signoff` | both levels to GDS, the hand-off views, then `signoff run --record` at both levels beside the own checks, the views check and the link-skew record, each run to the end (about 5 hours on 8 threads) |
 | `make views` | GDS, LEF, Liberty (late and early at three corners in func and shift, with the derates), netlist, SPEF and each mode's SDC of both levels, in `build/views`, then the views check |
 | `make gray-report` | the top's flat timing in both modes at SS, TT and FF, and `doc/gray_buses.rst` |
 | `make link-skew` | the aligning bench runs in three seeds, and `doc/link_skew.rst` |
