@@ -223,7 +223,7 @@ Other targets:
 
 | Target | Does |
 |---|---|
-| `make signoff` | both levels to GDS, the hand-off views, then `signoff run --record` at both levels beside the own checks, the views check and the link-skew record, each run to the end (about 5 hours on 8 threads) |
+| `make signoff` | both levels to GDS, the hand-off views, then `signoff run --record` at both levels beside the own checks, the views check and the link-skew record, each run to the end (about 5.5 hours on 8 threads) |
 | `make views` | GDS, LEF, Liberty (late and early at three corners in func and shift, with the derates), netlist, SPEF and each mode's SDC of both levels, in `build/views`, then the views check |
 | `make gray-report` | the top's flat timing in both modes at SS, TT and FF, and `doc/gray_buses.rst` |
 | `make link-skew` | the aligning bench runs in three seeds, and `doc/link_skew.rst` |
