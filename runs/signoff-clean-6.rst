@@ -141,7 +141,17 @@ ps. The func groups moved from 7.4 to 5.5 ps with the lower coreclk budget.
 Not done
 ~~~~~~~~
 
-``signoff run --release`` was not run. The partition's flow was not run
+``signoff run --release`` ran once at 7a91e78, on the same databases and
+beside the top's release run and a CI trial. The partition's ended::
+
+  ERROR routing      5 of 6 items passed, 552 s
+          error rules: openroad exited with -9: [INFO DRT-0177] GCELLGRID Y 0 DO 78 STEP 2428 ;; see .../routing/tile17.log
+  SIGNOFF FAIL cfr_channel (not signed off): 27 passed; failed: routing; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The kernel's log shows the out-of-memory kill of that OpenROAD process. The
+same check passed in the partition's sign-off of this record. The top's
+release run gave ``SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna,
+rebuilt, faults``. Neither was run again. The partition's flow was not run
 again at e407e0e (see above). The setup stage checks no hold after its
 swaps; sign-off's hold at FF is +7.1 ps. The generated reports
 (``doc/gray_buses.rst``, ``doc/link_skew.rst``) name e407e0e as dirty,

@@ -25,7 +25,12 @@ through every chain, SLVT share, flat timing of both levels with the Gray
 buses, the clock reports, the outline, the link-skew record and the views
 check. The views check now holds every model to flat timing within 5.5 ps,
 against its 10 ps, the block's scan inputs among them (11.3 and 13.2 ps in
-signoff-clean-5). `signoff run --release` was not run on this build.
+signoff-clean-5).
+
+`signoff run --release` ran once on the same databases at 7a91e78, beside
+two other runs. cfr_channel ended FAIL on one item only: the kernel killed
+its routing rule check's OpenROAD for lack of memory, and the same check
+passes in the sign-off above. cfr_top gave SIGNOFF PASS (30 passed). Neither was run again.
 
 Release 1.0 (commit 31bb7f0, signoff-clean-3) was the build of record before
 these mends. The commits after it mend three faults found against the specification,
